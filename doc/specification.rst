@@ -1,0 +1,676 @@
+.. ===========================================================================
+.. specification.rst  SINGARAJA-PME block specification
+.. ===========================================================================
+
+==============================
+SINGARAJA-PME Specification
+==============================
+
+1 Design
+========
+
+SINGARAJA-PME is the particle-mesh Ewald convolution engine of the molecular
+dynamics accelerator. It takes a 16 x 16 x 16 grid of real charges, transforms
+it forward along X, Y and Z, multiplies every frequency point by the tabulated
+influence function of an orthorhombic box, transforms back along Z, Y and X,
+and returns the potentials. The chip carries four engines, one per replica of
+an ensemble run, so the block is hardened once as a flat ASAP7 macro and placed
+four times.
+
+A convolution has three phases. The grid is loaded in 1,024 beats on grid-in,
+computed in five passes, and unloaded in 1,024 beats on grid-out. The eight
+grid banks hold exactly one grid, so a load can start only after the previous
+unload has ended.
+
+The block is clocked at 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C)
+with 5% on-chip variation. The control port runs at half that rate from a
+clock that the chip derives from the core clock.
+
+2 Function
+==========
+
+2.1 Result
+----------
+
+Let q(r) be the charge at grid point r = (x, y, z), each coordinate 0 to 15,
+and let W = exp(-2 pi i / 16). The block computes
+
+.. code-block:: text
+
+   Q(k)   = sum over r of q(r) W^(k.r)
+   phi(r) = (1/4096) sum over k of G(k) Q(k) W^(-k.r)
+
+where G(k) = g(f(kx), f(ky), f(kz)) / 2^18, f(k) = min(k, 16 - k), and g is
+the 18-bit unsigned influence table written over the control port (section 8).
+Each potential leaves the block as a 16-bit value o(r) with one 6-bit block
+exponent E per grid, so that phi(r) is approximately o(r) 2^(12 - E). Only the
+real part of the last pass is sent.
+
+The output must equal the reference model (``model/pme_model.py``) bit for
+bit. The model defines every rounding and is the authority where this text is
+read two ways.
+
+2.2 Passes
+----------
+
+The five passes are listed below. Each pass processes 128 line pairs. A line
+of 16 points is held in the register file for all stages of its pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Lines
+     - Stages per line
+     - Stored order after the pass
+   * - 1 Forward X
+     - along x, for each (y, z)
+     - 4 DIF
+     - x digit-reversed
+   * - 2 Forward Y
+     - along y, for each (x, z)
+     - 4 DIF
+     - y digit-reversed
+   * - 3 Z
+     - along z, for each (x, y)
+     - 4 DIF, influence, 4 DIT
+     - z natural
+   * - 4 Inverse Y
+     - along y
+     - 4 DIT
+     - y natural
+   * - 5 Inverse X
+     - along x
+     - 4 DIT
+     - x natural
+
+Forward stages are decimation-in-frequency and take natural order to
+digit-reversed order. Inverse stages are decimation-in-time and take
+digit-reversed order to natural order. Every point is written back to the slot
+that it was read from, so no reorder pass exists. Stored position n of an axis
+holds frequency index bitrev4(n) between the forward and inverse passes of
+that axis.
+
+A Z line goes from its last forward stage through the influence multiply into
+its first inverse stage without leaving the register file.
+
+2.3 Number formats
+------------------
+
+The formats are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Charge in, potential out
+     - 16-bit two's complement
+   * - Grid point
+     - complex, 16-bit real and 16-bit imaginary, two's complement
+   * - Twiddle
+     - Q1.15 real and imaginary parts; 1.0 is held as 32,768 in the 19-bit coefficient
+   * - Influence value g
+     - 18-bit unsigned, read as g / 2^18
+   * - Block exponent E
+     - 6-bit two's complement
+
+rne(v, n) is v / 2^n rounded to the nearest integer, ties to even. Every
+rounding in the block is rne.
+
+2.4 Butterflies
+---------------
+
+A stage of span h pairs positions j and j + h of a line, for every j whose bit
+h is clear. The butterfly's inputs are a (position j) and b (position j + h).
+All sums and products are exact integers before the single rounding of each
+output. Complex products use the coefficient c = (cr, ci) and follow
+(pr + i pi)(cr + i ci).
+
+The four butterfly kinds are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Output to position j
+     - Output to position j + h
+   * - DIF
+     - rne(a + b, 1)
+     - rne((a - b) w, 16)
+   * - DIF with influence
+     - rne((a + b) g1, 19)
+     - rne(a - b, 1)
+   * - DIT
+     - rne(a 2^15 + b w, 16)
+     - rne(a 2^15 - b w, 16)
+   * - DIT with influence
+     - rne(a 2^18 + b g2, 19)
+     - rne(a 2^18 - b g2, 19)
+
+In DIF stage t (t = 1 to 4) the span is h = 16 / 2^t and the twiddle of
+butterfly j is w = W^e, e = (j mod h)(8 / h). In DIT stage t the span is
+h = 2^(t-1) and w = W^(-e) with the same e. Stage 4 of the forward Z pass is
+DIF with influence and stage 1 of the inverse Z pass is DIT with influence.
+Both have unit twiddles, so the multiplier is free for the influence value.
+g1 is the value of the frequency at position j of the last forward stage and
+g2 that of position j + 1 (section 8).
+
+The twiddle table is below. The imaginary parts shown are those of the forward
+W^e; DIT uses the conjugate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - e
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - real
+     - 32768
+     - 30274
+     - 23170
+     - 12540
+     - 0
+     - -12540
+     - -23170
+     - -30274
+   * - imaginary
+     - 0
+     - -12540
+     - -23170
+     - -30274
+     - -32768
+     - -30274
+     - -23170
+     - -12540
+
+2.5 Block exponent
+------------------
+
+Each pass scales its input by 2^s, applied as the point is written into the
+register file. The shift is chosen from the peak P of the data that the pass
+reads: the largest absolute value of any real or imaginary part (32,768 for
+-32,768). For pass 1, P is taken over the charges as they are loaded. For
+passes 2 to 5 it is taken over the results of the last stage of the previous
+pass.
+
+.. code-block:: text
+
+   L   = number of bits of P (0 for P = 0)
+   s_p = min(14 - L, 31 - S_(p-1))       S_0 = 0,  S_p = S_(p-1) + s_p
+
+A left shift is exact. A right shift by 1 or 2 rounds with rne. E = S_5 leaves
+with the potentials. s_p lies between -2 and 14, so E lies between -10 and 31.
+The upper end is reached only for a nearly empty grid, where the limit on s_p
+gives up left shifts that would have added no information.
+
+After the shift every component is at most 2^14 in magnitude, so a complex
+point is at most 23,170.5 in magnitude. Neither a halving butterfly nor a
+rotation increases the largest magnitude, and each rounding adds at most
+0.71 to it, so after the eight stages of the Z pass every stored component is
+below 23,177 and every a - b or a + b below 46,354. The multiplier's 17-bit
+point input and the 16-bit stored format therefore cannot overflow. g / 2^18
+is below 1. The model asserts these bounds on every value that it forms.
+
+3 Grid layout
+=============
+
+A 64-bit bank word holds the two points (x = 2u, y, z) and (x = 2u + 1, y, z),
+with u = 0 to 7. The lower point sits in bits 31:0 and the upper point in bits
+63:32. Within a point the real part sits in the lower 16 bits.
+
+.. code-block:: text
+
+   bank    = (u + y + z) mod 8
+   address = 16 y + z
+
+An X line occupies 8 words in 8 different banks. A Y or Z line occupies 16
+words, two in each bank, and every word also holds one point of the partner
+line x xor 1. Y and Z lines are therefore processed in partner pairs, and X
+lines are paired as well so that every pass follows one schedule. The pairs
+of each pass are numbered p = 0 to 127 and processed in that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Line 0 of pair p
+     - Line 1 of pair p
+   * - X (1, 5)
+     - y = 2 (p mod 8), z = p div 8
+     - y + 1, same z
+   * - Y (2, 4)
+     - x = 2 (p mod 8), z = p div 8
+     - x + 1, same z
+   * - Z (3)
+     - x = 2 (p mod 8), y = p div 8
+     - x + 1, same y
+
+A grid-in beat carries four charges with x fastest. Beat i (0 to 1,023) holds
+x = 4 (i mod 4) + m in bits 16m + 15 : 16m, with y = (i div 4) mod 16 and
+z = i div 64. Its two words have u = 2 (i mod 4) and u + 1, so they lie in
+banks b and b + 1 (mod 8). Even banks sit on the west side of the block and
+odd banks on the east side, so every beat writes one word on each side. The
+imaginary parts are loaded as zero. Grid-out beats follow the same order and
+carry the real parts.
+
+4 Register file
+===============
+
+The register file holds 64 entries of one complex point in flip-flops beside
+the lanes. Entry 16 r + n holds position n of the line in region r. Regions 0
+and 1 belong to lanes 0 and 1 in even pair periods, regions 2 and 3 in odd
+ones. The other two regions are drained to the banks and refilled in lockstep
+during the same period: in each cycle the drain reads an entry and the fill
+writes the same entry.
+
+The ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Count
+     - Reach
+   * - Lane read
+     - 2 per lane
+     - the lane's own two regions (r mod 2 = lane)
+   * - Lane write
+     - 2 per lane
+     - the lane's own two regions
+   * - Fill write
+     - 1
+     - every entry
+   * - Drain read
+     - 1
+     - every entry
+
+Fill and drain each move one point per cycle. In X passes a word holds
+positions 2u and 2u + 1 of one line, so the order is line 0 positions 0 to
+15, then line 1. In Y and Z passes a word holds one position of both lines,
+so the order alternates line 0 and line 1 at each position. The drain
+assembles a word from its two points before writing it to its bank. Every
+entry has its own clock gate, enabled in any cycle that writes the entry, so
+all of the register file's flip-flops are gated.
+
+Each lane input register bit must lie within 60 um (Manhattan distance
+between cell centres) of every register-file flip-flop in its fan-in.
+
+5 Butterfly lane
+================
+
+5.1 Pipeline
+------------
+
+Two lanes are built (parameter ``LANES`` = 2). A lane completes one butterfly
+per cycle. It reads two points in cycle 1 and writes two results at the end
+of cycle 5, so a butterfly issued in cycle 6 reads them. The stages are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - DIF
+     - DIT
+   * - 1
+     - R
+     - register-file read into the lane input registers
+     - same
+   * - 2
+     - A
+     - a + b and a - b, coefficient lookup
+     - pass a and b, coefficient lookup
+   * - 3
+     - M1
+     - partial products and carry-save compression of (a - b) w
+     - same for b w
+   * - 4
+     - M2
+     - carry-propagate add
+     - same
+   * - 5
+     - W
+     - round, peak, write back
+     - a 2^15 +- b w, round, peak, write back
+
+The multiplier takes a 17-bit signed point and a 19-bit signed coefficient,
+which holds both the Q1.15 twiddles (1.0 included) and the 18-bit unsigned
+influence values. Each of the real and imaginary parts is one compression tree
+over both of its partial products. In the influence stages the point input is
+steered from a + b (DIF) or b (DIT) and the result is taken at 2^-19 instead
+of 2^-16.
+
+5.2 Issue order
+---------------
+
+Each stage of a line has 8 butterflies. They are issued in the order below,
+named by j, in which every butterfly reads only results that were written at
+least five cycles earlier. The same order serves every pass. No order exists
+for a latency of six cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Span
+     - Butterfly order
+   * - DIF 1
+     - 8
+     - 0 1 2 4 3 5 6 7
+   * - DIF 2
+     - 4
+     - 0 8 1 2 3 9 10 11
+   * - DIF 3
+     - 2
+     - 0 1 4 5 8 9 12 13
+   * - DIF 4
+     - 1
+     - 0 2 4 6 8 10 12 14
+   * - DIT 1
+     - 1
+     - 0 2 4 6 8 10 12 14
+   * - DIT 2
+     - 2
+     - 0 1 4 5 8 9 12 13
+   * - DIT 3
+     - 4
+     - 0 1 2 8 3 9 10 11
+   * - DIT 4
+     - 8
+     - 0 4 1 2 3 5 6 7
+
+Both lanes issue the same butterfly of their own line in the same cycle. The
+testbench asserts that no lane reads an entry whose write is still in flight.
+
+6 Pass sequencer
+================
+
+6.1 Schedule
+------------
+
+A pair period is 36 cycles in X and Y passes (32 issue cycles and 4 cycles for
+the last write-backs) and 68 cycles in the Z pass. At the end of a period the
+lanes and the fill and drain swap regions. A pass begins by filling its first
+pair and ends by draining its last. Between passes the sequencer drains the
+last pair, forms the next shift from the peak and fills the first pair of the
+next pass. The planned cycle count is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - X and Y passes, 4 x 128 periods of 36
+     - 18,432
+   * - Z pass, 128 periods of 68
+     - 8,704
+   * - First fill, four turnarounds, last drain (about 90 each)
+     - about 450
+   * - Total
+     - about 27,600
+
+The bound is 30,000 cycles from the first fill of pass 1 to the last drain of
+pass 5, which leaves about 8% for the turnarounds that the plan has not yet
+measured.
+
+6.2 Engine states
+-----------------
+
+The engine is in one of the states below. STATUS reports the state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - EMPTY
+     - the banks hold no grid; grid-in is open
+   * - 1
+     - LOADING
+     - at least one beat of a grid has been accepted
+   * - 2
+     - FULL
+     - 1,024 beats loaded, waiting for a start
+   * - 3
+     - COMPUTE
+     - the five passes run
+   * - 4
+     - UNLOAD
+     - the potentials leave on grid-out
+
+A convolution begins in the first cycle in which the state is FULL,
+TABLE_UPDATE is clear, and AUTO_START or START_PENDING is set. Beginning
+clears START_PENDING. A start that is blocked by TABLE_UPDATE therefore stays
+pending and begins once when the bit clears. DONE is set when the last grid-out
+beat is accepted, and the state returns to EMPTY in the same cycle.
+
+7 Memories
+==========
+
+The nine SRAMs are the kit's ``fakeram_256x64`` (16.72 x 42.0 um, single port,
+no write mask), each behind the wrapper ``pme_sram_256x64``. The macro has one
+typical timing view, which is timed with a 10% derate. Its read data appears
+218 ps after the clock and is valid only in the cycle after a read, so every
+read is captured in a register beside the bank. Eight SRAMs hold the grid
+(section 3). The ninth holds the influence table.
+
+In COMPUTE the fill reads one word every two cycles and the drain writes one
+word every two cycles, on opposite cycles, so a bank never sees two requests in
+one cycle. In LOADING and UNLOAD each beat writes or reads one even and one odd
+bank. The bank scheduler grants each bank to load, unload, fill or drain and
+steers addresses and data through a registered crossbar along the SRAM row.
+
+8 Influence table
+=================
+
+Stored position n of a Z line holds frequency k = bitrev4(n), and
+f = min(k, 16 - k) folds it to 0 to 8. Value g(fx, fy, fz) lies in word
+27 fx + 3 fy + (fz div 3) of the influence SRAM, slot fz mod 3, at bits 18s + 17
+: 18s. Words 0 to 242 are used. Bits 63:54 are stored and never read.
+
+For pair p of the Z pass, line 0 has fx = f(bitrev4(2 (p mod 8))), line 1 has
+fx = f(bitrev4(2 (p mod 8) + 1)), and both have fy = f(bitrev4(p div 8)). Each
+line needs nine values in three words, so a pair needs six words. They are read
+during the previous pair's period into a second buffer. In the last forward
+stage, butterfly j (even) uses g1 = g(fx, fy, f(bitrev4(j))). In the first
+inverse stage, butterfly j uses g2 = g(fx, fy, f(bitrev4(j + 1))).
+
+The control port writes the table as two 32-bit halves per word
+(doc/interface.rst). TABLE_UPDATE guards it. While the bit is set no
+convolution begins, and table writes are accepted only while it is set and the
+engine is not in COMPUTE.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+The clocks are listed below. All registers use rising edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Source
+   * - ``clk``
+     - 941 ps
+     - core clock
+   * - ``axi_clk``
+     - 1,882 ps
+     - divided from the core clock by the chip's clock generator; each rising
+       edge is aligned with a rising edge of ``clk`` at the pins
+
+The two clocks are timed together and paths between them are ordinary
+synchronous paths with no synchronizer. A core-to-AXI event is a level that is
+held until the control port acknowledges it. An AXI-to-core command is a level
+that is held for one ``axi_clk`` cycle, turned into a single-``clk`` pulse by
+the core's edge detector. The skew between the two clock pins at the block's
+boundary must stay within 20 ps at every corner. The SDC adds that skew to the
+setup and hold uncertainty of every path between the two clocks, and the chip
+must meet it (doc/integration.rst).
+
+9.2 Resets
+----------
+
+Each reset pin is active low and asynchronous at the pin. It feeds a two-flop
+synchronizer and then a two-flop pipeline in its own domain. Every other
+register has a synchronous reset or none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Minimum low time
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+   * - ``s_axi_aresetn``
+     - ``axi_clk``
+     - 8 ``axi_clk`` cycles
+
+The ports of a domain are closed while the synchronizer's output or the end of
+the pipeline is in reset. The rest of the domain is reset from the end of the
+pipeline. A port therefore closes two cycles before the logic behind it enters
+reset and opens one cycle after that logic has left it. Eight cycles cover the
+synchronizer, the pipeline, the port registers and one full AXI handshake. A
+reset shorter than the minimum may not be seen.
+
+The control port also closes while the core is in reset, because the core-in-
+reset level crosses to it. Its own reset never reaches the core, so an AXI
+reset alone leaves a load, convolution or unload running. The outcomes of each
+reset are tabulated in doc/interface.rst.
+
+9.3 Modes and scan
+------------------
+
+In mode ``func``, ``scan_en`` is 0. In mode ``shift``, ``scan_en`` is 1 and
+both clocks run at 100 MHz from the tester. Scan is full scan, inserted on the
+database by the flow's own script. The kit's scan flip-flop has only an
+inverted output, so each chain inverts the data. There are eight chains on
+``scan_in[7:0]`` and ``scan_out[7:0]``, stitched in placement order. No chain
+mixes the two clocks and no chain ends on a synchronizer's first stage. The
+RTL declares the scan ports and ties ``scan_out`` low. Every clock gate is a
+``pme_clock_gate`` around the kit's ICG cell, with its test enable on
+``scan_en``.
+
+10 Physical plan
+================
+
+10.1 Outline
+------------
+
+The outline is a rectangle four times as wide as it is tall, sized for 46%
+utilization, counted as standard cells and macros over the core area. The
+first estimate is 7,000 um2 of cells and 9 x 702 = 6,320 um2 of SRAM, which
+gives a core of about 29,000 um2, near 340 x 85 um. The first synthesis
+replaces these figures (runs/).
+
+10.2 Floorplan
+--------------
+
+The block follows the data flow along the strip, as sketched below.
+
+.. code-block:: text
+
+   north  ............................ grid_in pins ............................
+         | B0 B2 B4 B6 INF  |  lane 0 | register file | lane 1  |  B1 B3 B5 B7  |
+         | west crossbar,   |   bit-sliced, lane input         |  east crossbar |
+   west  | control, sequencer|  registers at mid-height         |                |
+          ............................ grid_out pins ...........................  south
+
+All nine SRAMs stand against the north core edge with their 42 um pin edges
+facing the centre, mirrored (MY) on the west side and unrotated (R0) on the
+east side. Each pin edge faces an 8 um channel that holds that bank's address,
+data and output registers and its hold buffers. The band under the SRAMs holds
+the registered crossbar. The influence SRAM sits next to lane 0, and the
+control port and the sequencer at the west end. With nine macros and channels
+taking 9 x 24.72 = 222 um, the centre is about 120 um wide.
+
+The register file is bit-sliced. Each slice holds bit k of all 64 entries and
+its read multiplexers and runs vertically through the full height, with the
+lane input register bits that it feeds at its mid-height. A slice of 85 um
+then places no flop more than about 45 um from them, under the 60 um limit.
+The centre is the most congested region, so the placement script holds its
+local density down.
+
+10.3 Power grid
+---------------
+
+M1 and M2 carry the rails. M5 and M7 carry vertical straps, M6 and M8
+horizontal straps and M9 vertical straps, with M5 straps over every SRAM for
+its M4 supply pins. The block's supply pins are its M8 and M9 straps, where the
+chip's grid ties in. Signals stay on M1 to M7. Static IR drop is held within
+2% per rail with each SRAM taken at 3 mW. The chip's own grid adds its drop to
+this figure (doc/integration.rst).
+
+10.4 Clock tree
+---------------
+
+The tree is built by the flow's own script, with clock wires estimated on M5.
+The SRAM clock pins are taken off the tree before it is built and joined to the
+register tree afterwards. ``axi_clk`` drives only the control port at the west
+end, and its registers that exchange data with the core are balanced against
+the core tree.
+
+11 Timing budgets
+=================
+
+The targets are those of the SS corner with 5% OCV, with hold also at FF. The
+port budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Period
+     - Outside
+     - Uncertainty
+     - Left inside
+   * - grid-in, grid-out
+     - 941
+     - 376
+     - 28
+     - 537 ps
+   * - AXI4-Lite, ``done_irq``
+     - 1,882
+     - 1,035
+     - 28
+     - 819 ps
+   * - ``clk`` to ``axi_clk`` and back
+     - 941
+     - 0
+     - 48
+     - 893 ps
+   * - scan shift
+     - 10,000
+     - 5,500
+     - 28
+     - 4,472 ps
+
+Every input and output is registered beside its pin, except the ready inputs
+of the outgoing channels (``grid_out_ready``, ``s_axi_bready``,
+``s_axi_rready``). Each of these drives only the hold enable of its output
+register, because a registered ready would lose or repeat a transfer.
+
+12 Verification
+===============
+
+The self-checking testbench (``tb/pme_tb.sv``) drives the ports only and
+compares every grid-out beat with the reference model's vectors in
+``tests/cases/``. Its runs are listed in doc/design_review.rst beside the
+findings that they cover. The sustained-workload run streams two grids back to
+back and prints ``FIGURE convolution_cycles N``, the cycles from the handshake
+of the last grid-in beat to the first ``grid_out_valid``.
