@@ -218,6 +218,43 @@ below 23,177 and every a - b or a + b below 46,354. The multiplier's 17-bit
 point input and the 16-bit stored format therefore cannot overflow. g / 2^18
 is below 1. The model asserts these bounds on every value that it forms.
 
+2.6 Accuracy
+------------
+
+The model's floating-point check (``model/pme_model.py --selftest``) compares
+o(r) 2^(12 - E) with phi(r) computed in double precision. The error relative
+to the largest |phi| is listed below for the stored cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - E
+     - Error / max |phi|
+   * - impulse
+     - 11
+     - 2.0e-4
+   * - headroom
+     - 8
+     - 7.9e-3
+   * - fullscale
+     - 9
+     - 1.6e-2
+   * - sparse
+     - 13
+     - 2.4e-2
+   * - small
+     - 25
+     - 2.7e-2
+   * - random
+     - 11
+     - 3.1e-2
+
+Most of the error arises in the Z pass. Its eight halving stages and the
+influence values, which are far below 1 at high frequencies, leave the peak of
+random data at about 8 bits before the shift of pass 4 restores the range. A
+different Z-pass scaling would change the architecture and has not been made.
+
 3 Grid layout
 =============
 
