@@ -324,7 +324,8 @@ specification (section 9.2).
      - answered SLVERR if performed while the core is in reset
      - dropped, no response
    * - Grid beat presented in the reset
-     - not accepted
+     - not accepted from the fourth ``clk`` edge after the pin falls; a beat
+       taken on the first three edges is discarded
      - accepted as usual
    * - Influence table and bank contents
      - kept

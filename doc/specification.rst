@@ -581,7 +581,11 @@ register has a synchronous reset or none.
 The ports of a domain are closed while the synchronizer's output or the end of
 the pipeline is in reset. The rest of the domain is reset from the end of the
 pipeline. A port therefore closes two cycles before the logic behind it enters
-reset and opens one cycle after that logic has left it. Eight cycles cover the
+reset and opens one cycle after that logic has left it. Because the pin is
+sampled, a port may still complete a transfer on the first three rising edges
+of its clock after the pin falls. Such a transfer is discarded by the reset
+that follows. From the fourth edge on, no transfer completes until the port
+opens again. Eight cycles cover the
 synchronizer, the pipeline, the port registers and one full AXI handshake. A
 reset shorter than the minimum may not be seen.
 
