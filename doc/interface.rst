@@ -276,7 +276,8 @@ below.
    * - START and a clear of TABLE_UPDATE in one write, state FULL
      - the convolution begins
    * - START written in the cycle in which an auto-start begins the convolution
-     - OKAY, and exactly one convolution begins; the pending start is dropped
+     - OKAY, and exactly one convolution begins; the START is dropped, and the
+       AUTO_START and TABLE_UPDATE fields of that write still apply
    * - AUTO_START set while the grid is FULL
      - the convolution begins if TABLE_UPDATE is clear
    * - Load ends with AUTO_START set and TABLE_UPDATE set

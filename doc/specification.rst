@@ -205,7 +205,9 @@ pass.
    L   = number of bits of P (0 for P = 0)
    s_p = min(14 - L, 31 - S_(p-1))       S_0 = 0,  S_p = S_(p-1) + s_p
 
-A left shift is exact. A right shift by 1 or 2 rounds with rne. E = S_5 leaves
+A left shift is exact. A right shift by 1 or 2 rounds with rne. Only the bit
+length L of the peak is used, so the hardware keeps the OR of the magnitudes
+rather than their maximum. E = S_5 leaves
 with the potentials. s_p lies between -2 and 14, so E lies between -10 and 31.
 The upper end is reached only for a nearly empty grid, where the limit on s_p
 gives up left shifts that would have added no information.
@@ -449,14 +451,16 @@ next pass. The planned cycle count is below.
      - 18,432
    * - Z pass, 128 periods of 68
      - 8,704
-   * - First fill, four turnarounds, last drain (about 90 each)
-     - about 450
+   * - First fill, four turnarounds of 38, last drain
+     - 223
    * - Total
-     - about 27,600
+     - 27,359
 
 The bound is 30,000 cycles from the first fill of pass 1 to the last drain of
-pass 5, which leaves about 8% for the turnarounds that the plan has not yet
-measured.
+pass 5. A turnaround overlaps the drain of the last pair with the fill of the
+next pass's first pair, which uses the other two regions, and forms the shift
+while the first filled point is still in the bank pipeline. The total is the
+CYCLES register as read by the workload run of the testbench (runs/).
 
 6.2 Engine states
 -----------------
@@ -488,8 +492,11 @@ The engine is in one of the states below. STATUS reports the state.
 A convolution begins in the first cycle in which the state is FULL,
 TABLE_UPDATE is clear, and AUTO_START or START_PENDING is set. Beginning
 clears START_PENDING. A start that is blocked by TABLE_UPDATE therefore stays
-pending and begins once when the bit clears. DONE is set when the last grid-out
-beat is accepted, and the state returns to EMPTY in the same cycle.
+pending and begins once when the bit clears. DONE is set, and the state returns
+to EMPTY, in the cycle after the last grid-out beat is accepted. The state
+becomes FULL when the last beat of a load has been written to its banks, two or
+three cycles after its handshake, so a convolution never reads ahead of the
+load.
 
 7 Memories
 ==========
