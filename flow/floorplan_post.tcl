@@ -1,0 +1,7 @@
+# ============================================================================
+# floorplan_post.tcl  Scan flop replacement after the floorplan
+# ============================================================================
+
+source [file join $::env(PME_ROOT) flow scan.tcl]
+
+scan_replace_flops

@@ -1,0 +1,81 @@
+# ============================================================================
+# flow.mk  Synthesis, floorplan and placement targets
+# ============================================================================
+
+PME_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD     ?= build
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+FLOW_DIR  := $(abspath $(BUILD))/flow
+RESULTS   := $(FLOW_DIR)/results/asap7/singaraja_pme/base
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan equivalent.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(PME_ROOT)/flow/config.mk \
+         WORK_HOME=$(FLOW_DIR) \
+         NUM_CORES=$(NUM_CORES) \
+         DONT_USE_CELLS="$(DONT_USE)"
+
+OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+SYNTH_INPUTS     := $(wildcard $(PME_ROOT)/rtl/*.sv) \
+                    $(wildcard $(PME_ROOT)/constraints/*.sdc) \
+                    $(PME_ROOT)/flow/synth.tcl
+FLOORPLAN_INPUTS := $(PME_ROOT)/flow/config.mk \
+                    $(PME_ROOT)/flow/outline.tcl \
+                    $(PME_ROOT)/flow/floorplan.tcl \
+                    $(PME_ROOT)/flow/floorplan_post.tcl \
+                    $(PME_ROOT)/flow/scan.tcl \
+                    $(PME_ROOT)/flow/pdn.tcl \
+                    $(PME_ROOT)/flow/parasitics.tcl
+PLACE_INPUTS     := $(PME_ROOT)/flow/slices.tcl \
+                    $(PME_ROOT)/flow/global_place_post.tcl \
+                    $(PME_ROOT)/flow/checks.tcl \
+                    $(PME_ROOT)/flow/detail_place_post.tcl
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place check report images clean
+
+synth:     $(FLOW_DIR)/synth.odb
+floorplan: $(FLOW_DIR)/floorplan.odb
+place:     $(FLOW_DIR)/placed.odb
+
+$(FLOW_DIR)/synth.odb: $(SYNTH_INPUTS)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(RESULTS)/1_synth.odb $@
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.odb $(FLOORPLAN_INPUTS)
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/floorplan.odb $(PLACE_INPUTS)
+	$(ORFS) clean_place
+	$(ORFS) place
+	cp $(RESULTS)/3_place.sdc $(FLOW_DIR)/placed.sdc
+	cp $(RESULTS)/3_place.odb $@
+
+check: $(FLOW_DIR)/placed.odb
+	$(OPENROAD) -db $(FLOW_DIR)/placed.odb $(PME_ROOT)/scripts/check_floorplan.tcl
+
+report: $(FLOW_DIR)/placed.odb
+	$(ORFS) run RUN_SCRIPT=$(PME_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+images: $(FLOW_DIR)/placed.odb
+	PME_IMAGE_DIR=$(FLOW_DIR)/images QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -gui -db $(FLOW_DIR)/placed.odb $(PME_ROOT)/flow/images.tcl
+
+clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,45 @@
+.. ===========================================================================
+.. runs.rst  Table of flow runs
+.. ===========================================================================
+
+==========
+Flow runs
+==========
+
+The runs that decided something are listed below. Timing is at the SS corner
+with 5% OCV and the full uncertainty; a dash marks a figure that the stage
+does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - SLVT
+   * - r01 RTL bench
+     - b709885
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r02 first placement
+     - see record
+     - detailed placement
+     - -43.6
+     - -147.5
+     - +15.5 (ideal clocks)
+     - 
+     - 
+     - 7,030 cells, 6,320 SRAM
+     - 13.1%
