@@ -45,25 +45,40 @@ PLACE_INPUTS     := $(PME_ROOT)/flow/slices.tcl \
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place check report images clean
+.PHONY: synth floorplan place check report images clean FORCE
 
 synth:     $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 place:     $(FLOW_DIR)/placed.odb
 
-$(FLOW_DIR)/synth.odb: $(SYNTH_INPUTS)
+# Stage stamps
+# A stamp holds the hash of its stage's inputs and is rewritten only when the
+# hash changes, so a new checkout with fresh file dates rebuilds nothing. The
+# stages then call the flow's do- targets, which skip its own date checks.
+define stage_stamp
+$(FLOW_DIR)/$(1).inputs: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stage_stamp,place,$(PLACE_INPUTS)))
+
+$(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.inputs
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(RESULTS)/1_synth.odb $@
 
-$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.odb $(FLOORPLAN_INPUTS)
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.odb $(FLOW_DIR)/floorplan.inputs
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
-$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/floorplan.odb $(PLACE_INPUTS)
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/place.inputs
 	$(ORFS) clean_place
-	$(ORFS) place
+	$(ORFS) do-place
 	cp $(RESULTS)/3_place.sdc $(FLOW_DIR)/placed.sdc
 	cp $(RESULTS)/3_place.odb $@
 

@@ -2,16 +2,12 @@
 # slices.tcl  Register-file bit slices as placement fences
 # ============================================================================
 
-# Slice k holds bit k of all 64 entries, the write and read multiplexers of
-# those flops, and the lane input register bits that it feeds. Each slice is
-# a fence of the full core height with its lane input bits in a box at
-# mid-height. The fences are sized for a lower density than the rest of the
-# core, because the register file is the most congested part of the block.
-
 set block  [ord::get_db_block]
 set units  [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
 
+# The register file is the most congested part of the block, so its fences
+# are filled to half their area only.
 set slice_density 0.50
 set input_density 0.50
 set gap_width     1.62
@@ -201,6 +197,10 @@ set zone_left [expr {[$core xMin] + (((($centre_left + $centre_right - $zone_dbu
 # ----------------------------------------------------------------------------
 # Fences
 # ----------------------------------------------------------------------------
+
+# Each slice is a fence over the full core height around a box at mid-height
+# for its lane input bits, so no flop of the slice lies more than half the
+# core height from them.
 
 for {set bit 0} {$bit < $bit_count} {incr bit} {
   set left  [expr {$zone_left + $bit * $slice_dbu + ($bit / $group_size) * $gap_dbu}]
