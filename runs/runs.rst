@@ -34,7 +34,7 @@ does not give.
      - 
      - 
    * - r02 first placement
-     - see record
+     - c2f398b
      - detailed placement
      - -43.6
      - -147.5

@@ -40,11 +40,13 @@ Closed: specification, interface, design review table, reference model, the
 full RTL, the testbench, coverage and mutants on the RTL, constraints for both
 modes, and the flow through detailed placement with the floorplan checks.
 
-Open: timing repair after the clock tree, routing, GDS, gate-level
-simulation, equivalence and the full sign-off run in both modes at both
-corners. The three surviving mutants and why no port-level test catches them
-are in `runs/r01_rtl_bench.rst`. The accuracy of the fixed-point arithmetic
-that the specification defines is listed in its section 2.6.
+Open: timing repair after the clock tree, routing, GDS, gate-level simulation,
+equivalence and the full sign-off run in both modes at both corners. The three
+surviving mutants and why no port-level test catches them are in
+`runs/r01_rtl_bench.rst`, and the project's own checks shown failing on bad
+inputs in `runs/r03_project_checks.rst`. The scan shift simulation and the
+four-state reset simulation are not written yet. The accuracy of the fixed-
+point arithmetic that the specification defines is listed in its section 2.6.
 
 ## Layout of the repository
 
@@ -78,6 +80,7 @@ The test command, which continuous integration runs, is
 It checks the model's vectors, runs `signoff run --only
 lock,design,bench,coverage,mutants`, builds the design through detailed
 placement, runs `signoff run --early` on the placed database and holds it to
-the floorplan and scan rules (`scripts/check_floorplan.tcl`). It takes about
-25 minutes on 8 threads. Other targets are `make synth`, `make floorplan`,
-`make place` and `make images`. Build results go to `build/`.
+the floorplan and scan rules (`scripts/check_floorplan.tcl`). From a clean
+checkout it took 20 minutes on 8 threads. Other targets are `make synth`,
+`make floorplan`, `make place` and `make images`. Build results go to
+`build/`.
