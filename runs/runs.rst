@@ -43,3 +43,13 @@ does not give.
      - 
      - 7,030 cells, 6,320 SRAM
      - 13.1%
+   * - r04 first global route
+     - 4b8e876
+     - global route
+     - -14.9
+     - -14.9
+     - +11.3 (FF)
+     - 0
+     - 
+     - 55,567 cells
+     - 11.6%
