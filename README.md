@@ -10,8 +10,9 @@ and placed four times on the chip.
 
 ![Placement of the block, 341 x 85 um](doc/layout.png)
 
-The block is **not signed off**. It has been taken through detailed placement.
-Clock tree, routing, GDS and the full sign-off run have not been done.
+The block is **not signed off**. The committed flow reaches detailed
+placement, and a first clock tree and global route were run on that placement
+(r04). Detailed routing, GDS and the full sign-off run have not been done.
 
 ## Targets and results
 
@@ -28,7 +29,10 @@ figures. Each figure names the run that produced it (records in `runs/`).
 | Standard cells | about 48,000 (ceiling 96,000) | 48,201 placed | r02 |
 | Outline | 4:1 at 46% | 341.28 x 85.32 um, 46.05% | r02 |
 | Setup WNS at SS, 941 ps | 0 at sign-off (-47 ps at placement) | -43.6 ps placed, ideal clocks | r02 |
-| SLVT share | at most 32% | 13.1% | r02 |
+| Setup WNS at SS after global route | 0 | -14.9 ps (reset pin bound only) | r04 |
+| Hold WNS at FF after global route | 0 | +11.3 ps | r04 |
+| Global-route overflow | 0 | 0 | r04 |
+| SLVT share | at most 32% | 13.1% placed, 11.6% routed globally | r02, r04 |
 | Register-file distance | at most 60 um | 41.6 um placed | r02 |
 | Register-file flops behind clock gates | at least 90% | 100% by construction (one gate per entry) | r01 |
 | Scan chains | 8, no clock mixing | 8 (7 on `clk`, 1 on `axi_clk`) | r02 |
