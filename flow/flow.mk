@@ -49,12 +49,13 @@ CTS_INPUTS       := $(PME_ROOT)/flow/config_cts.mk \
                     $(PME_ROOT)/flow/cts_post.tcl
 ROUTE_INPUTS     := $(PME_ROOT)/flow/config_route.mk
 ECO_INPUTS       := $(PME_ROOT)/flow/eco.tcl
+ECO_LOCAL_INPUTS := $(PME_ROOT)/flow/eco_local.tcl
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts grt route eco finish gds check report report-stage images clean FORCE
+.PHONY: synth floorplan place cts grt route eco eco-local finish gds check report report-stage images clean FORCE
 
 synth:     $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -63,6 +64,7 @@ cts:       $(FLOW_DIR)/cts.odb
 grt:       $(FLOW_DIR)/grt.odb
 route:     $(FLOW_DIR)/routed.odb
 eco:       $(FLOW_DIR)/eco.odb
+eco-local: $(FLOW_DIR)/eco_local.odb
 finish:    $(FLOW_DIR)/final.odb
 gds:       $(FLOW_DIR)/final.gds
 
@@ -83,6 +85,7 @@ $(eval $(call stage_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stage_stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call stage_stamp,eco,$(ECO_INPUTS)))
+$(eval $(call stage_stamp,eco_local,$(ECO_LOCAL_INPUTS)))
 
 $(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.inputs
 	$(ORFS) clean_synth
@@ -125,7 +128,26 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/routed.odb $(FLOW_DIR)/eco.inputs
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_4_eco.odb $@
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb
+# Up to ECO_LOCAL_ROUNDS rounds of the second repair, each on the last one's
+# database, constraints and parasitics, until a round leaves no violation.
+# The last round's result goes where the finishing stage reads it.
+ECO_LOCAL_ROUNDS ?= 3
+$(FLOW_DIR)/eco_local.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco_local.inputs
+	cp $(FLOW_DIR)/eco.odb $(RESULTS)/5_4_eco.odb
+	set -e; in=5_4_eco; \
+	for round in $$(seq 1 $(ECO_LOCAL_ROUNDS)); do \
+	  out=5_4_eco_local$$round; rm -f $(RESULTS)/$$out.*; \
+	  PME_ECO_IN=$$in PME_ECO_OUT=$$out $(ORFS) run \
+	    RUN_SCRIPT=$(PME_ROOT)/flow/eco_local.tcl RUN_LOG_NAME_STEM=$$out; \
+	  test -f $(RESULTS)/$$out.status; \
+	  in=$$out; \
+	  if grep -q 'total 0$$' $(RESULTS)/$$out.status; then break; fi; \
+	done; \
+	cp $(RESULTS)/$$in.odb $(RESULTS)/5_route.odb; \
+	cp $(RESULTS)/$$in.sdc $(RESULTS)/5_route.sdc; \
+	cp $(RESULTS)/$$in.odb $@
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco_local.odb
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	cp $(RESULTS)/6_final.odb $@

@@ -1,0 +1,157 @@
+# ============================================================================
+# eco_local.tcl  One further repair on the routed database, on changed nets
+# ============================================================================
+
+# The first ECO routes the whole block again, and the new wires move the
+# slew: in r08 it left 36 pins over the limit at FF, 26 of them on two nets,
+# where its own estimate before the route had none (runs/r08_second_eco.rst).
+# A round of this stage repairs with the parasitics of the last route, keeps
+# every cell that the repair does not touch in its place, and takes the wires
+# off only the nets whose pins were added, moved or resized, so that the rest
+# of the route stands.
+#
+# PME_ECO_IN names the stem of the database, constraints and parasitics that
+# the round reads (5_4_eco first), PME_ECO_OUT the stem that it writes. The
+# round writes PME_ECO_OUT.status with the violations that it leaves.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(PME_ECO_IN).odb $::env(PME_ECO_IN).sdc
+
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set out $::env(RESULTS_DIR)/$::env(PME_ECO_OUT)
+
+proc report_eco_figures {} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# The SPEF is read, not extracted here: an extraction in this session drops
+# the router's patches from the wires that stay (r07).
+read_spef -corner slow $::env(RESULTS_DIR)/$::env(PME_ECO_IN).spef
+read_spef -corner fast $::env(RESULTS_DIR)/$::env(PME_ECO_IN).spef
+report_eco_figures
+
+proc violations {} {
+  list slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    setup [sta::endpoint_violation_count max] \
+    hold [sta::endpoint_violation_count min]
+}
+
+proc write_status {file counts} {
+  set total 0
+  foreach {kind count} $counts {
+    incr total $count
+  }
+  set f [open $file w]
+  puts $f "$counts total $total"
+  close $f
+  puts "ECO_LOCAL status: $counts total $total"
+  return $total
+}
+
+# The repair and the route of the changed nets.
+proc repair_and_route {block} {
+  # The incremental global route below needs a global route of this session.
+  # It writes guides only; the detailed wires stay.
+  global_route -congestion_iterations 30
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  # New nets have no parasitics until they are routed (EST-0027), so a buffer
+  # that the repair adds is judged without its wire: in the first trial its
+  # net came out at 342 ps. The next round repairs it with its route.
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 10
+  # A hold margin of 5 ps left -4.2 ps after the route of the first trial.
+  repair_timing -hold -hold_margin 8
+
+  # Only new and resized cells move in the legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed [dict create]
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr touched
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  set cleared 0
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "ECO_LOCAL: $touched cells added, moved or resized;\
+    [dict size $changed] nets changed, wires of $cleared taken off"
+
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(PME_ECO_OUT).rpt
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(PME_ECO_OUT)_drc.rpt \
+    -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/$::env(PME_ECO_OUT)_antennas.log
+  if {![design_is_routed]} {
+    error "ECO_LOCAL left unrouted nets"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+# A clean input is passed on as it is.
+set counts [violations]
+if {[write_status $out.before $counts] == 0} {
+  file copy -force $::env(RESULTS_DIR)/$::env(PME_ECO_IN).odb $out.odb
+  file copy -force $::env(RESULTS_DIR)/$::env(PME_ECO_IN).sdc $out.sdc
+  file copy -force $::env(RESULTS_DIR)/$::env(PME_ECO_IN).spef $out.spef
+  write_status $out.status $counts
+} else {
+  repair_and_route $block
+  # Written before the extraction, as in flow/eco.tcl.
+  orfs_write_db $out.odb
+  orfs_write_sdc $out.sdc
+
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out.spef
+  read_spef -corner slow $out.spef
+  read_spef -corner fast $out.spef
+  report_eco_figures
+  write_status $out.status [violations]
+}

@@ -121,7 +121,7 @@ threads.
     make signoff NUM_CORES=8
 
 builds every stage from a clean checkout to GDS (`synth`, `floorplan`,
-`place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`), then runs `signoff
+`place`, `cts`, `grt`, `route`, `eco`, `eco-local`, `finish`, `gds`), then runs `signoff
 run signoff/singaraja_pme.toml` and the project's own checks: the floorplan
 and scan rules, `make check-layout` (register-file distance, clock-gated
 share, SLVT share and utilization on the final database), `make scan-sim`,
