@@ -8,13 +8,14 @@ SIGNOFF   := signoff/singaraja_pme.toml
 
 include flow/flow.mk
 -include tests/gate/gate.mk
+include tests/unit/unit.mk
 -include scripts/layout.mk
 -include flow/views.mk
 
 .PHONY: ci test cases early placed-reset-sim signoff signoff-run
 
 # Continuous integration
-ci: cases test place early check placed-reset-sim
+ci: cases unit test place early check placed-reset-sim
 
 # Reference model and vectors
 cases:

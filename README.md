@@ -72,8 +72,7 @@ Open:
 - Figures through the SRAMs rest on their typical-only timing view and are
   estimates, and the SRAMs are black boxes to DRC and LVS.
 - The three surviving mutants and why no port-level test catches them are in
-  `runs/r01_rtl_bench.rst`. The lane and control-port unit benches are not run
-  by CI. The accuracy of the fixed-point arithmetic is listed in
+  `runs/r01_rtl_bench.rst`. The accuracy of the fixed-point arithmetic is listed in
   specification 2.6.
 - The views are checked by reading them back, not by a top-level run.
 - The ECO routes the whole block again, because an incremental route of the
@@ -110,7 +109,8 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It checks the model's vectors, runs `signoff run --only
+It checks the model's vectors, runs the unit benches of the lane and the
+control port (`make unit`, Verilator), runs `signoff run --only
 lock,design,bench,coverage,mutants` (coverage is held to 90% of lines and
 branches), builds the design through detailed placement, runs `signoff run
 --early` on the placed database, holds it to the floorplan and scan rules
