@@ -41,5 +41,6 @@ placed-reset-sim: $(FLOW_DIR)/placed.odb
 signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) -k --no-print-directory signoff-run check check-layout scan-sim reset-sim views
 
+# RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff-run:
-	signoff run $(SIGNOFF) -j $(NUM_CORES)
+	signoff run $(SIGNOFF) -j $(NUM_CORES) $(if $(filter 1,$(RECORD)),--record)
