@@ -54,6 +54,72 @@ proc write_status {file counts} {
   return $total
 }
 
+# Load pins whose slew is above the share of the limit, by net: a dictionary
+# from each net's database object to its sign-off timing object.
+proc slow_nets {share} {
+  set limit_ps 320.0
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $share * $limit_ps} {
+      set net [get_nets -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [sta::sta_to_db_net $net] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# repair_design reads the slew of a load through its own wire estimate, and
+# with extracted parasitics it passed over a net of 33 loads whose far pins
+# stood at 351 ps (r09, first round): the route's resistance was not in its
+# view. Each such net is split here: the loads slower than the net's median
+# go behind a new buffer at their centroid, so that the driver no longer
+# sees their wire.
+proc split_slow_nets {share} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {dbnet net} [slow_nets $share] {
+    set name [$dbnet getName]
+    if {[$dbnet getFirstOutput] eq "NULL" || [$dbnet getSigType] eq "CLOCK"} {
+      puts "ECO_LOCAL split: $name left alone (driven by a port, or a clock)"
+      continue
+    }
+    set slews {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lappend slews [list $pin [get_property $pin slew_max]]
+    }
+    set slews [lsort -real -index 1 $slews]
+    set median [lindex $slews [expr {[llength $slews] / 2}] 1]
+    set far {}
+    set x 0.0
+    set y 0.0
+    foreach entry $slews {
+      lassign $entry pin slew
+      if {$slew >= $median} {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok px py
+        lappend far $pin
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+    }
+    set n [llength $far]
+    set x [expr {$x / $n / $dbu}]
+    set y [expr {$y / $n / $dbu}]
+    set cell [expr {$n > 8 ? "BUFx6f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    incr count
+    insert_buffer -net $net -load_pins $far -buffer_cell $cell \
+      -location [list $x $y] -buffer_name eco_split_$count -net_name eco_split_net_$count
+    puts [format "ECO_LOCAL split: %s, %d of %d loads behind %s at (%.1f, %.1f), worst %.0f ps" \
+      $name $n [llength $slews] $cell $x $y [lindex $slews end 1]]
+  }
+  return $count
+}
+
 # The repair and the route of the changed nets.
 proc repair_and_route {block} {
   # The incremental global route below needs a global route of this session.
@@ -70,6 +136,7 @@ proc repair_and_route {block} {
   # New nets have no parasitics until they are routed (EST-0027), so a buffer
   # that the repair adds is judged without its wire: in the first trial its
   # net came out at 342 ps. The next round repairs it with its route.
+  split_slow_nets 0.85
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 10
   # A hold margin of 5 ps left -4.2 ps after the route of the first trial.
