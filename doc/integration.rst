@@ -57,8 +57,9 @@ The hand-off views are written by ``make views`` from the finished database
 (``build/flow/final.odb``) into ``build/views``. The target does not run the
 flow, and it stops at the first view that cannot be written. The LEF and both
 Liberty models are read back at the end and must name the same pins. The GDS
-is the one the flow writes (``build/flow/final.gds``). The views of the r08
-database were written and read back without error (runs/r08_second_eco.rst).
+is the one the flow writes (``build/flow/final.gds``). The views of the r09
+database, which passed sign-off, were written and read back without error by
+``make signoff`` (runs/r09_clean_build.rst).
 They are not signed off, and no top-level run has used them yet.
 
 The views are listed below.

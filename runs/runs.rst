@@ -9,7 +9,7 @@ Flow runs
 The runs that decided something are listed below. Timing is at the SS corner
 with 5% OCV and the full uncertainty; a dash marks a figure that the stage
 does not give. From r06 on, timing, DRC and area are the sign-off run's.
-``runs/signoff.csv`` holds the main figures of r08, written by ``signoff run
+``runs/signoff.csv`` holds the main figures of r09, written by ``signoff run
 --record``; later runs are compared with it.
 
 .. list-table::
@@ -95,4 +95,13 @@ does not give. From r06 on, timing, DRC and area are the sign-off run's.
      - 0
      - 7,710 cells, 6,320 SRAM
      - 12.04%
-
+   * - r09 clean build with the local ECO
+     - 1f074cb to e56b82e (sign-off 4b09818)
+     - GDS, SIGNOFF PASS (29 checks)
+     - +15.9
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 7,717 cells, 6,320 SRAM
+     - 12.04%

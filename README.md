@@ -10,9 +10,10 @@ and placed four times on the chip.
 
 ![Routed block, 341.28 x 85.32 um, M1 to M7](doc/layout.png)
 
-The block is **not signed off**. It has been taken from RTL to GDS, and a full
-`signoff run` in both modes at SS, TT and FF on the routed database (r08)
-failed only on 29 slew violations, which are listed in `signoff/pending`.
+The block is **signed off** at its targets: a full `signoff run` in both
+modes at SS, TT and FF on the database of a clean build (r09) ended in
+SIGNOFF PASS with 29 checks passed and nothing pending. The limits of that
+verdict are listed under "Closed and open" below.
 
 ## Targets and results
 
@@ -22,61 +23,61 @@ each run in `runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | 7 cases, 12 bench runs | 12 of 12 pass on RTL, synthesized and final netlists | r01, r08 |
-| Convolution cycles, two lanes | at most 30,000 | 27,372 | r01, r08 |
+| Function, bit-exact against the model | 7 cases, 12 bench runs | 12 of 12 pass on RTL, synthesized and final netlists | r01, r09 |
+| Convolution cycles, two lanes | at most 30,000 | 27,372 | r01, r09 |
 | Grid load and unload | 1,024 beats each | 1,024 cycles each | r01 |
-| Line and branch coverage | 90% | 99.7%, 99.3% | r08 |
-| Mutants caught (all, control) | 85%, 70% | 93%, 95% | r08 |
-| Standard cells | about 48,000 (ceiling 96,000) | 55,039 placed, 7,710 um2 | r08 |
-| Outline | 4:1 at 46% | 341.28 x 85.32 um (29,118 um2), 46.05% from synthesis, 50.8% routed | r08 |
-| Setup at SS, 941 ps, `func` and `shift` | 0 | +5.2 ps (`shift` +3,991 ps) | r08 |
-| Hold at FF and SS | 0 | +0.8 ps at FF, +4.8 ps at SS | r08 |
-| Slew, capacitance | Liberty limits | 29 pins over 320 ps at SS, worst 359 ps (open) | r08 |
-| Clock slew, skew at port registers | 60 ps, 5% or 30 ps | 49.8 ps, 30.6 ps | r08 |
-| SLVT share | at most 32% | 12.04% | r08 |
-| Register-file distance | at most 60 um | 41.6 um | r08 |
-| Register-file flops behind clock gates | at least 90% | 100% (2,048 of 2,048) | r08 |
-| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.89% | r08 |
-| Routing, DRC, LVS | no violation | 0, 0, pass | r08 |
-| Scan chains | 8, no clock mixing, flushed | 7 x 962 on `clk`, 135 on `axi_clk`, scan shift simulation passes | r08 |
-| Four-state reset simulation | no unknown control output | passes | r08 |
-| Power on the workload | (recorded) | 79.4 mW | r08 |
+| Line and branch coverage | 90% | 99.7%, 99.3% | r09 |
+| Mutants caught (all, control) | 85%, 70% | 93%, 95% | r09 |
+| Standard cells | about 48,000 (ceiling 96,000) | 55,101 placed, 7,717 um2 | r09 |
+| Outline | 4:1 at 46% | 341.28 x 85.32 um (29,118 um2), 46.05% from synthesis, 50.9% routed | r09 |
+| Setup at SS, 941 ps, `func` and `shift` | 0 | +15.9 ps (`shift` +3,994 ps) | r09 |
+| Hold at FF and SS | 0 | +3.9 ps at FF, +11.4 ps at SS | r09 |
+| Slew, capacitance | Liberty limits (320 ps, 23.04 fF) | worst 275 ps, 18.4 fF; 0 pins over | r09 |
+| Clock slew, skew at port registers | 60 ps, 5% (47.05 ps) | 35.9 ps at TT, 33.1 ps | r09 |
+| SLVT share | at most 32% | 12.04% | r09 |
+| Register-file distance | at most 60 um | 41.6 um | r09 |
+| Register-file flops behind clock gates | at least 90% | 100% (2,048 of 2,048) | r09 |
+| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.85% VDD, 1.90% VSS | r09 |
+| Routing, DRC, LVS | no violation | 0, 0, pass | r09 |
+| Scan chains | 8, no clock mixing, flushed | 7 x 962 on `clk`, 135 on `axi_clk`, scan shift simulation passes | r09 |
+| Four-state reset simulation | no unknown control output | passes | r09 |
+| Power on the workload | (recorded) | 79.4 mW | r09 |
 
 ## Closed and open
 
-The last full sign-off run (r08, commit 9e7b09e, `signoff run --record`)
-passed 28 checks and failed one, `electrical`, with 29 pins over the slew
-limit at SS. That miss stands in `signoff/pending` with its figure and cause,
-so a run now ends in SIGNOFF OPEN at best. The project's own checks passed on
-the same database: `make check-layout`, `scripts/check_floorplan.tcl`, `make
-scan-sim`, `make reset-sim` and `make views`.
+The last full sign-off run (r09, `make signoff-run RECORD=1` at commit
+4b09818 on the database built by `make signoff` at e56b82e) ended in SIGNOFF
+PASS: 29 checks passed, and frozen, antenna, rebuilt, levels and record had
+nothing to judge. `signoff/pending` is empty. The project's own checks passed
+on the same database: `scripts/check_floorplan.tcl`, `make check-layout`,
+`make scan-sim`, `make reset-sim` and `make views`
+(`runs/r09_clean_build.rst`).
 
 Closed: specification, interface, design review, reference model, the full
 RTL and its testbench, coverage and mutants (in CI), constraints for both
 modes, the flow to GDS with its own floorplan, grid, scan, clock-tree, ECO
-and view scripts, and setup, hold, routing, DRC, LVS, IR drop and crossings at
-sign-off. The RTL is frozen at commit b709885 (specification 12.1), and the
+and view scripts, and every check of the sign-off run, slew included. The RTL is frozen at commit b709885 (specification 12.1), and the
 outline of the frozen netlist is stated in specification 10.1 and set as a
 goal on `die_area_um2`.
 
 Open:
 
-- The slew misses of r08, on two nets that the ECO's new route lengthened
-  (`runs/r08_second_eco.rst`).
-- `make signoff` has not yet run as one command from a clean checkout. The
-  r08 database was built by its stages in turn (`make grt`, `route`, `eco`,
-  `gds`), with `-o build/flow/routed.odb` for the ECO because the reset
-  bounds in the constraints changed after the detailed route (r07, r08). The
-  next clean build routes with the current constraints.
+- The r09 build ran as one `make signoff` in one clean checkout, but the make
+  was stopped and started again twice, at newer commits, while the local ECO
+  stage was written; the content stamps kept the stages already built, and
+  none of their inputs changed. An uninterrupted clean run had not finished
+  when r09 was recorded.
 - The DRC deck ran on 63 of the die's 315 windows, which the tool draws.
 - Figures through the SRAMs rest on their typical-only timing view and are
   estimates, and the SRAMs are black boxes to DRC and LVS.
 - The three surviving mutants and why no port-level test catches them are in
-  `runs/r01_rtl_bench.rst`. The accuracy of the fixed-point arithmetic is listed in
-  specification 2.6.
+  `runs/r01_rtl_bench.rst`. The accuracy of the fixed-point arithmetic is
+  listed in specification 2.6.
 - The views are checked by reading them back, not by a top-level run.
-- The ECO routes the whole block again, because an incremental route of the
-  changed nets failed in r07.
+- The first ECO routes the whole block again; only the local ECO after it
+  keeps the wires of untouched nets. Its split of slow nets places the buffer
+  at the load where a net has one slow load, which does not shorten the wire
+  (`runs/r09_clean_build.rst`).
 
 ## Layout of the repository
 
