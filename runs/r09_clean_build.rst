@@ -43,8 +43,8 @@ Between 1f074cb and e56b82e no input of ``synth`` to ``eco`` changed (only
 ``flow/flow.mk``'s recipes for the new stage, ``flow/eco_local.tcl``, the
 Makefile, the unit benches and the README), so every database matches what
 a clean ``make signoff`` at e56b82e builds at 10 threads. A second clean
-clone of e56b82e was started at 07:11 as one uninterrupted command, to show
-this; it had not finished when this record was written.
+clone of e56b82e ran ``make signoff NUM_CORES=10`` as one uninterrupted
+command from 07:11 to 09:41 (r10, below).
 
 The ``signoff run`` of the e56b82e make failed one check, ``electrical``,
 and only on its pending row: "nothing fails under the pending row
@@ -175,5 +175,19 @@ chains of 962 and 135 flops, none ending on a synchronizer's first stage),
 gated, SLVT 12.04% of 55,101 cells, utilization 50.43% without physical-only
 cells), ``make scan-sim`` (every chain flushed, 0 mismatches), ``make
 reset-sim`` (no unknown control output) and ``make views``.
+
+r10: one uninterrupted clean run
+================================
+
+A new clone of e56b82e ran ``make signoff NUM_CORES=10`` from 07:11 to
+09:41 without a stop; at 07:43, during placement, the checkout took in
+4b09818, whose only change is the emptied ``signoff/pending``. The make
+exited 0. Its databases ``synth``, ``placed``, ``cts``, ``grt``, ``routed``,
+``eco``, ``eco_local`` and ``final`` are byte for byte those of r09, and its
+GDS differs from r09's only in the 218 date records (BGNLIB and BGNSTR) of
+its 89,590,564 bytes. Its ``signoff run`` ended in SIGNOFF PASS with 29
+checks and the same figures (setup 0.015907 ns, hold 0.003931 ns; the lock is
+not compared outside the main checkout), and check_floorplan, check-layout,
+scan-sim, reset-sim and views all passed.
 
 .. image:: r09/routing.png

@@ -105,3 +105,13 @@ does not give. From r06 on, timing, DRC and area are the sign-off run's.
      - 0
      - 7,717 cells, 6,320 SRAM
      - 12.04%
+   * - r10 uninterrupted clean ``make signoff``
+     - e56b82e (pending at 4b09818)
+     - GDS, SIGNOFF PASS (29 checks); databases equal to r09's
+     - +15.9
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 7,717 cells, 6,320 SRAM
+     - 12.04%

@@ -51,22 +51,20 @@ PASS: 29 checks passed, and frozen, antenna, rebuilt, levels and record had
 nothing to judge. `signoff/pending` is empty. The project's own checks passed
 on the same database: `scripts/check_floorplan.tcl`, `make check-layout`,
 `make scan-sim`, `make reset-sim` and `make views`
-(`runs/r09_clean_build.rst`).
+(`runs/r09_clean_build.rst`). An uninterrupted `make signoff NUM_CORES=10`
+on another clean checkout (r10, 07:11 to 09:41) exited 0 with SIGNOFF PASS
+and built databases byte for byte equal to r09's.
 
 Closed: specification, interface, design review, reference model, the full
 RTL and its testbench, coverage and mutants (in CI), constraints for both
 modes, the flow to GDS with its own floorplan, grid, scan, clock-tree, ECO
-and view scripts, and every check of the sign-off run, slew included. The RTL is frozen at commit b709885 (specification 12.1), and the
-outline of the frozen netlist is stated in specification 10.1 and set as a
-goal on `die_area_um2`.
+and view scripts, and every check of the sign-off run, slew included. The
+RTL is frozen at commit b709885 (specification 12.1), and the outline of the
+frozen netlist is stated in specification 10.1 and set as a goal on
+`die_area_um2`.
 
 Open:
 
-- The r09 build ran as one `make signoff` in one clean checkout, but the make
-  was stopped and started again twice, at newer commits, while the local ECO
-  stage was written; the content stamps kept the stages already built, and
-  none of their inputs changed. An uninterrupted clean run had not finished
-  when r09 was recorded.
 - The DRC deck ran on 63 of the die's 315 windows, which the tool draws.
 - Figures through the SRAMs rest on their typical-only timing view and are
   estimates, and the SRAMs are black boxes to DRC and LVS.
