@@ -20,6 +20,11 @@ module pme_influence #(
   output logic [LANES-1:0][17:0] influence
 );
 
+  // A line pair holds one line for each of two lanes.
+  if (LANES != 2) begin : gen_lanes_check
+    $error("pme_influence: LANES = %0d is not supported, only LANES = 2", LANES);
+  end
+
   localparam logic [1:0] KIND_TABLE_LO = 2'd2;
   localparam logic [1:0] KIND_TABLE_HI = 2'd3;
 

@@ -27,6 +27,11 @@ module pme_regfile #(
   output logic [31:0]            drain_data
 );
 
+  // Regions alternate between two lanes.
+  if (LANES != 2) begin : gen_lanes_check
+    $error("pme_regfile: LANES = %0d is not supported, only LANES = 2", LANES);
+  end
+
   localparam int ENTRIES = 64;
 
   logic [31:0] stored [ENTRIES];

@@ -37,6 +37,11 @@ module pme_sequencer #(
   output logic [15:0]            cycles
 );
 
+  // Issue addresses carry the lane in one bit.
+  if (LANES != 2) begin : gen_lanes_check
+    $error("pme_sequencer: LANES = %0d is not supported, only LANES = 2", LANES);
+  end
+
   localparam logic [1:0] PHASE_IDLE   = 2'd0;
   localparam logic [1:0] PHASE_GAP    = 2'd1;
   localparam logic [1:0] PHASE_PERIOD = 2'd2;

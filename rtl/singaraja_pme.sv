@@ -43,6 +43,11 @@ module singaraja_pme #(
   output logic [7:0]  scan_out
 );
 
+  // Every unit below is laid out for two lanes.
+  if (LANES != 2) begin : gen_lanes_check
+    $error("singaraja_pme: LANES = %0d is not supported, only LANES = 2", LANES);
+  end
+
   // Scan chains are stitched by the flow, so the RTL leaves them open
   logic scan_unused;
 

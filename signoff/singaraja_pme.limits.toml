@@ -77,3 +77,11 @@ load_ff    = 10
 [[goal]]
 figure = "bench_convolution_cycles"
 max    = 30000
+
+# Outline stated at RTL freeze: 341.28 x 85.32 um, four times as wide as tall,
+# 46% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min    = 28900
+max    = 29120

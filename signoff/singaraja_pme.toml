@@ -44,12 +44,6 @@ reason = "every register is a 32-bit word, so the byte offset within it is ignor
 [[macro]]
 name = "fakeram_256x64"
 
-# Outline stated at RTL freeze, 341.28 x 85.32 um
-
-[[goal]]
-figure = "die_area_um2"
-max    = 29118.1
-
 # Scan
 
 [[inserted]]

@@ -1,5 +1,5 @@
 # ============================================================================
-# unit.mk  Unit benches of the butterfly lane and the control port
+# unit.mk  Unit benches and the lane-count elaboration check
 # ============================================================================
 
 # Each bench ends with $fatal on any error, which fails its run.
@@ -9,9 +9,9 @@ UNIT_LANE_RTL := rtl/pme_lane.sv rtl/pme_lane_booth.sv rtl/pme_lane_partial.sv \
                  rtl/pme_lane_tree.sv rtl/pme_twiddle.sv
 UNIT_AXI_RTL  := rtl/pme_axi.sv rtl/pme_control.sv rtl/pme_reset_sync.sv
 
-.PHONY: unit unit-lane unit-axi
+.PHONY: unit unit-lane unit-axi unit-lanes
 
-unit: unit-lane unit-axi
+unit: unit-lane unit-axi unit-lanes
 
 define unit_bench
 unit-$(1):
@@ -28,3 +28,24 @@ endef
 
 $(eval $(call unit_bench,lane,$(UNIT_LANE_RTL)))
 $(eval $(call unit_bench,axi,$(UNIT_AXI_RTL)))
+
+# Lane count
+# Synthesis elaborates LANES = 2 only. Every other count must stop
+# elaboration with the design's own message, not build a wrong netlist.
+UNIT_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+UNIT_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+unit_elaborate = yosys -p "read_liberty -lib $(UNIT_LIBS)/fakeram_256x64.lib \
+                   $(UNIT_LIBS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib; \
+                   read_slang -G LANES=$(1) --top singaraja_pme $(UNIT_RTL)" \
+                   > $(UNIT_DIR)/lanes_$(1).log 2>&1
+
+unit-lanes:
+	mkdir -p $(UNIT_DIR)
+	$(call unit_elaborate,2) || { tail -20 $(UNIT_DIR)/lanes_2.log; exit 1; }
+	for lanes in 1 3 4; do \
+	  if $(call unit_elaborate,$$lanes); then \
+	    echo "unit-lanes: LANES = $$lanes elaborated"; exit 1; fi; \
+	  grep -q "LANES = $$lanes is not supported" $(UNIT_DIR)/lanes_$$lanes.log || \
+	    { echo "unit-lanes: LANES = $$lanes failed without the design's message"; exit 1; }; \
+	done
+	@echo "unit-lanes: PASS, LANES = 2 elaborates and 1, 3 and 4 are rejected"
