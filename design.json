@@ -42,12 +42,12 @@
       "+test=axi",
       "+test=table",
       "+test=cases",
-      "+test=reset_core +seed=1",
-      "+test=reset_core +seed=2",
-      "+test=reset_axi +seed=1",
-      "+test=reset_axi +seed=2",
-      "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2"
+      "+test=reset_core +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_core +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_axi +seed=1 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_axi +seed=2 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_both +seed=2 +verilator+rand+reset+2 +verilator+seed+6"
     ]
   },
   "spec": "doc/specification.rst",

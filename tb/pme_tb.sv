@@ -1147,8 +1147,15 @@ module pme_tb;
     check_register(STATUS_ADDRESS, 32'h0, DONE, OKAY);
   endtask
 
+  // Assertions are held off for the first 16 clk edges, while both reset
+  // pins are low. The reset runs start every register at random, and the
+  // design's assertions would judge that state before the synchronous reset
+  // has reached the logic, four edges of each clock after the pins fall.
   task automatic initial_reset();
-    repeat (4 * AXI_RESET_CYCLES) @(clk_drive);
+    $assertoff;
+    repeat (2 * AXI_RESET_CYCLES) @(clk_drive);
+    $asserton;
+    repeat (2 * AXI_RESET_CYCLES) @(clk_drive);
     @(axi_drive);
     rst_n         = 1'b1;
     s_axi_aresetn = 1'b1;

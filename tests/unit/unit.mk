@@ -5,13 +5,15 @@
 # Each bench ends with $fatal on any error, which fails its run.
 UNIT_DIR := $(abspath $(BUILD))/unit
 
-UNIT_LANE_RTL := rtl/pme_lane.sv rtl/pme_lane_booth.sv rtl/pme_lane_partial.sv \
-                 rtl/pme_lane_tree.sv rtl/pme_twiddle.sv
-UNIT_AXI_RTL  := rtl/pme_axi.sv rtl/pme_control.sv rtl/pme_reset_sync.sv
+UNIT_LANE_RTL    := rtl/pme_lane.sv rtl/pme_lane_booth.sv rtl/pme_lane_partial.sv \
+                    rtl/pme_lane_tree.sv rtl/pme_twiddle.sv
+UNIT_AXI_RTL     := rtl/pme_axi.sv rtl/pme_control.sv rtl/pme_reset_sync.sv
+UNIT_CONTROL_RTL := rtl/pme_control.sv
+UNIT_LOAD_RTL    := rtl/pme_load.sv
 
-.PHONY: unit unit-lane unit-axi unit-lanes
+.PHONY: unit unit-lane unit-axi unit-control unit-load unit-lanes
 
-unit: unit-lane unit-axi unit-lanes
+unit: unit-lane unit-axi unit-control unit-load unit-lanes
 
 define unit_bench
 unit-$(1):
@@ -28,6 +30,8 @@ endef
 
 $(eval $(call unit_bench,lane,$(UNIT_LANE_RTL)))
 $(eval $(call unit_bench,axi,$(UNIT_AXI_RTL)))
+$(eval $(call unit_bench,control,$(UNIT_CONTROL_RTL)))
+$(eval $(call unit_bench,load,$(UNIT_LOAD_RTL)))
 
 # Lane count
 # Synthesis elaborates LANES = 2 only. Every other count must stop
