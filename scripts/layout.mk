@@ -14,3 +14,15 @@ check-layout:
 	@mkdir -p $(LAYOUT_DIR)
 	LAYOUT_FIGURES=$(LAYOUT_DIR)/figures.txt \
 	  $(OPENROAD) -db $(LAYOUT_ODB) $(PME_ROOT)/scripts/check_layout.tcl
+
+HOLD_ODB    ?= $(FLOW_DIR)/final.odb
+HOLD_PLACED ?= $(FLOW_DIR)/placed.odb
+HOLD_REPORT ?= $(LAYOUT_DIR)/hold_buffers.txt
+
+.PHONY: hold-buffers
+
+hold-buffers:
+	@test -f "$(HOLD_ODB)" || { echo "hold-buffers: $(HOLD_ODB) not found; run the flow or set HOLD_ODB"; exit 1; }
+	@mkdir -p $(dir $(HOLD_REPORT))
+	HOLD_BUFFERS_REPORT=$(HOLD_REPORT) HOLD_PLACED_ODB=$(HOLD_PLACED) \
+	  $(OPENROAD) -db $(HOLD_ODB) $(PME_ROOT)/scripts/hold_buffers.tcl
