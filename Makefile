@@ -36,10 +36,13 @@ placed-reset-sim: $(FLOW_DIR)/placed.odb
 	$(MAKE) --no-print-directory placed-netlist
 	$(MAKE) --no-print-directory reset-sim GATE_NETLIST=$(abspath $(BUILD))/gate/placed.v
 
-# Clean build to GDS, sign-off, the project's own checks and hand-off views
-# Every part runs even when another fails, and any failure fails the target.
+# Clean build to GDS, hand-off views, sign-off, the project's own checks and
+# the trial of the views. Every part runs even when another fails, and any
+# failure fails the target. The views come first, because sign-off holds the
+# committed ones equal to them.
 signoff: $(FLOW_DIR)/final.gds
-	$(MAKE) -k --no-print-directory signoff-run check check-layout scan-sim reset-sim views
+	$(MAKE) -k --no-print-directory views signoff-run check check-layout hold-buffers scan-sim reset-sim \
+	  abstract-trial
 
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff-run:

@@ -38,8 +38,14 @@ assumes them.
    * - ``s_axi_aresetn``
      - low for at least 8 ``axi_clk`` cycles
      - same, and one full AXI handshake
+   * - Reset pins, timing
+     - the input delay of the budget file plus the path to the first
+       synchronizer stage stays within 1,458.6 ps for ``rst_n`` and
+       2,917.1 ps for ``s_axi_aresetn``, counted without clock latency
+     - the budget files carry this bound, but the timing models cannot,
+       because their setup arcs hold the clock latency
    * - ``scan_en``
-     - 0 in mission mode
+     - 0 in mission mode, 1 while shifting, timed with the ``shift`` models
      - it is the test enable of every clock gate
    * - Supply
      - the chip's grid ties into the block's M8 and M9 straps
@@ -53,70 +59,87 @@ assumes them.
 3 Views
 =======
 
-The hand-off views are written by ``make views`` from the finished database
-(``build/flow/final.odb``) into ``build/views``. The target does not run the
-flow, and it stops at the first view that cannot be written. The LEF and both
-Liberty models are read back at the end and must name the same pins. The GDS
-is the one the flow writes (``build/flow/final.gds``). The views of the r09
-database, which passed sign-off, were written and read back without error by
-``make signoff`` (runs/r09_clean_build.rst).
-They are not signed off, and no top-level run has used them yet.
-
-The views are listed below.
+The views that the chip takes are committed in ``views/``. Each is written by
+``make views`` from the finished database and carries a first line that says
+so, and sign-off holds every committed view equal to the one that the flow
+builds (``[[rebuilt]]`` in the sign-off configuration). The netlist, the
+parasitics and the GDS stay build products in ``build/views/`` and
+``build/flow/final.gds``. The committed views are listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-     - Corner
    * - ``singaraja_pme.lef``
-     - abstract with the signal pins on M4 and M5 at the die edge, ``VDD``
-       and ``VSS`` as their M8 and M9 straps, and every layer that carries a
-       shape obstructed over the whole block
-     - 
-   * - ``singaraja_pme_ss.lib``
-     - timing model
-     - SS, 0.63 V, 100 C
-   * - ``singaraja_pme_ff.lib``
-     - timing model
-     - FF, 0.77 V, 0 C
-   * - ``singaraja_pme.v``
-     - netlist without taps, fillers and decaps
-     - 
-   * - ``singaraja_pme.spef``
-     - extracted parasitics
-     - both
-   * - ``singaraja_pme.sdc``
-     - mission-mode constraints as read on the routed block
-     - both
+     - abstract, the die with the signal pins on M4 and M5 at its edge,
+       ``VDD`` and ``VSS`` as their M8 and M9 straps, and every metal, cut and
+       implant layer that carries a shape obstructed over the whole die
    * - ``singaraja_pme.pins``
-     - signal pins with direction, edge, layer and centre in um, ordered by
-       edge and position
-     - 
+     - signal pins with direction, edge, layer and centre in um, by edge and
+       position
+   * - ``singaraja_pme_MODE_CORNER.lib``
+     - timing model for max paths, modes ``func`` and ``shift``, corners SS
+       (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``singaraja_pme_MODE_CORNER_min.lib``
+     - timing model for min paths of the same mode and corner
+   * - ``singaraja_pme_MODE_CORNER_budget.sdc``
+     - port budgets against the clock at the block's clock pins
+   * - ``singaraja_pme_MODE.sdc``
+     - the mode's constraints as read on the routed block, for timing the
+       netlist with its parasitics
 
-One SPEF serves both corners, because the ASAP7 extraction rules hold a single
-process corner.
+3.1 Timing models
+-----------------
 
-The SDC is not a copy of the project's constraint files. Those take the port
-budgets from the mean clock arrival at the registers through procedures of the
-sign-off tool, so the constraints are written out as read on the routed block
-instead. The clocks are propagated, the scan enable is held at 0, and every
-port delay refers to the clock pin of the register nearest the mean arrival at
-both corners (``-reference_pin``). The file names no units, and its times and
-loads are in ps and fF, the units of the ASAP7 libraries.
+Each model is written from one mode and one corner alone, with the extracted
+parasitics and propagated clocks, because with several corners loaded the FF
+model takes the SS clock-to-output delays. In ``func`` the scan enable is held
+at 0 and has no arcs. In ``shift`` it is held at 1, and the scan inputs and
+outputs carry the shift arcs. A corner is read as a pair, the max model with
+``read_liberty -max`` and the min model with ``read_liberty -min``. A Liberty
+arc has one delay, which the writer fills from the latest path. The min model
+therefore takes each clock-to-output table lower by the block's own spread
+between the latest and the earliest change of that output (up to 29 ps at
+SS), so that an output does not appear to change later than it can.
 
-Each model is written from its own corner alone, with the extracted parasitics
-and propagated clocks. Its arcs start at the pins. The buffer that the block's
-constraints place in front of every input is left out, because the chip times
-its own driver into the pin, and every input switches with an ideal edge. The
-arcs hold no on-chip variation derates, clock uncertainty or port delays,
-which are the chip's to apply. The capacitance of an output pin holds the
-block's own wire on that pin, and the clock-to-output tables assume that the
-chip's timer adds it to the load of the net, as OpenSTA does. ``scan_en`` has no
-arcs, and ``VDD`` and ``VSS`` appear as inputs without arcs. The SRAMs have a
-typical view only, so every arc through an SRAM is an estimate at both
-corners.
+The arcs start at the pins. The models hold no input driver, no port delay,
+no clock uncertainty and no on-chip variation, because ``write_timing_model``
+ignores derates. The chip applies its own derates to the block's arcs, which
+does not reproduce the 5% that the block's own sign-off puts on every cell and
+wire inside the block. The models leave out every path between ``clk`` and
+``axi_clk`` inside the block and the bound on each reset pin, which the block
+times against its own clock latency. The SRAMs have a typical view only, so
+every arc through an SRAM is an estimate at both corners.
 
-Note that the obstructions on M4 and M5 also cover the pins, which must
-therefore be reached from outside the block edge.
+3.2 Port budgets
+----------------
+
+The block's constraints count each port delay from the clock pin of a
+register near the mean clock arrival inside the block. The budget files move
+that pin's clock latency at the file's corner into each port delay, so that
+the chip can time its side against the clock at the block's ``clk`` and
+``axi_clk`` pins. A chip path into the block meets the block's budget when it
+arrives no later than the file's ``-max`` input delay after the clock edge at
+the block pin, and no earlier than its ``-min`` delay. The files also hold the
+clocks, their uncertainty, the output loads, the input drivers and the case
+analysis of the mode, and no derates.
+
+3.3 Model accuracy and top-level trial
+--------------------------------------
+
+The tolerance of the models is 5 ps on every port slack, setup and hold, at
+both corners and in both modes. ``make abstract-trial`` reads the technology
+LEF, the block LEF and both models of a mode and corner into OpenROAD, with
+the block as the only instance of an otherwise empty top. It runs the
+router's pin access on every signal pin, reads the budget file, so that the
+chip side spends exactly the block's budgets, and compares the slack of every
+port with the block's own slack of the routed netlist with its parasitics
+under the same constraints and without derates. The clock pins, the resets
+and ports held by case analysis are left out. ``make signoff`` runs the trial
+after the views.
+
+``make views`` also reads the views back: the LEF is checked against the
+final database and the pin file (pin names, layers, shapes and positions, the
+size, the obstructions on every layer that carries a shape, and the supply
+straps), and every model must name the LEF's pins at its corner's supply.

@@ -1,5 +1,5 @@
 # ============================================================================
-# views_sdc.tcl  Mission-mode constraints as read on the routed block
+# views_sdc.tcl  Constraints of one mode as read on the block
 # ============================================================================
 
 source $::env(PME_ROOT)/flow/views_libraries.tcl
@@ -19,6 +19,6 @@ read_spef $::env(VIEWS_DIR)/singaraja_pme.spef
 # holds that pin and plain numbers, and needs neither the sign-off helpers nor
 # the project's other constraint files.
 set clock_tree_built 1
-read_sdc $::env(PME_ROOT)/constraints/func.sdc
+read_sdc $::env(PME_ROOT)/constraints/$::env(VIEWS_MODE).sdc
 
-write_sdc -no_timestamp -digits 3 $::env(VIEWS_DIR)/singaraja_pme.sdc
+write_sdc -no_timestamp -digits 3 $::env(VIEWS_DIR)/singaraja_pme_$::env(VIEWS_MODE).sdc

@@ -44,6 +44,24 @@ reason = "every register is a 32-bit word, so the byte offset within it is ignor
 [[macro]]
 name = "fakeram_256x64"
 
+# Hand-off views, written by make views
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.pins"
+built     = "build/views/*.pins"
+
 # Scan
 
 [[inserted]]
@@ -112,3 +130,26 @@ build   = "python3 tests/faults/reset_output_hold.py s_axi_bvalid"
 needs   = ["build/flow/results/asap7/singaraja_pme/base/6_final.v"]
 command = "make reset-sim"
 says    = "s_axi_bvalid is x, unknown after reset"
+
+# Fault of the abstract's check
+
+[[fault]]
+name    = "lef_pin_moved"
+build   = "python3 tests/faults/lef_pin_moved.py"
+needs   = ["build/views/singaraja_pme.lef", "build/views/singaraja_pme.pins", "build/flow/final.odb"]
+command = "make views-lef-check"
+says    = "is not in the database"
+
+# Mutants that no port of the block shows, each failing a unit bench
+
+[[fault]]
+name    = "mutant_7_load_open"
+patch   = "tests/faults/mutant_7.patch"
+command = "make unit"
+says    = "load_open is 1 in state FULL"
+
+[[fault]]
+name    = "mutant_108_request_hold"
+patch   = "tests/faults/mutant_108.patch"
+command = "make unit"
+says    = "request changed while request_ready was low"
