@@ -44,6 +44,8 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) -k --no-print-directory views signoff-run check check-layout hold-buffers scan-sim reset-sim \
 	  abstract-trial
 
-# RECORD=1 writes the run's figures to runs/signoff.csv.
+# RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 holds
+# the run to the release bars, with nothing open.
 signoff-run:
-	signoff run $(SIGNOFF) -j $(NUM_CORES) $(if $(filter 1,$(RECORD)),--record)
+	signoff run $(SIGNOFF) -j $(NUM_CORES) $(if $(filter 1,$(RECORD)),--record) \
+	  $(if $(filter 1,$(RELEASE)),--release)
