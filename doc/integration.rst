@@ -143,3 +143,11 @@ after the views.
 final database and the pin file (pin names, layers, shapes and positions, the
 size, the obstructions on every layer that carries a shape, and the supply
 straps), and every model must name the LEF's pins at its corner's supply.
+
+In the release run (r11) pin access found an access point on all 266 signal
+pins, but the models missed the tolerance. They are optimistic at setup by
+up to 11.1 ps in ``func`` at SS and 21.1 ps in ``shift`` at FF, and
+pessimistic at hold by about as much, on the long grid-out nets. The chip
+must keep that margin at those ports until the model script is mended. Every
+port where the model is optimistic has at least 180 ps of setup slack in
+``func`` at SS.

@@ -115,3 +115,14 @@ does not give. From r06 on, timing, DRC and area are the sign-off run's.
      - 0
      - 7,717 cells, 6,320 SRAM
      - 12.04%
+   * - r11 release 1.0
+     - 4a04a8f build, 4df2a2b sign-off
+     - GDS, SIGNOFF PASS with ``--release`` (31 checks); stage logs equal
+       to r09's
+     - +15.9
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 7,717 cells, 6,320 SRAM
+     - 12.04%

@@ -10,10 +10,14 @@ and placed four times on the chip.
 
 ![Routed block, 341.28 x 85.32 um, M1 to M7](doc/layout.png)
 
-The block is **signed off** at its targets: a full `signoff run` in both
-modes at SS, TT and FF on the database of a clean build (r09) ended in
-SIGNOFF PASS with 29 checks passed and nothing pending. The limits of that
-verdict are listed under "Closed and open" below.
+Release 1.0 is commit 4df2a2b. Its clean build to GDS and `make signoff
+NUM_CORES=10 RELEASE=1` (`signoff run --release`, run r11) ended in SIGNOFF
+PASS with 31 checks, the lock compared and nothing pending. Every project
+check passed except the top-level trial of the views, whose timing models
+miss their 5 ps tolerance. The views that chip integration takes are in
+`views/`, written by `make views` and held equal to the built ones by the
+sign-off run. What is closed and what is open is listed under "Closed and open"
+below.
 
 ## Targets and results
 
@@ -26,8 +30,8 @@ each run in `runs/runs.rst`).
 | Function, bit-exact against the model | 7 cases, 12 bench runs | 12 of 12 pass on RTL, synthesized and final netlists | r01, r09 |
 | Convolution cycles, two lanes | at most 30,000 | 27,372 | r01, r09 |
 | Grid load and unload | 1,024 beats each | 1,024 cycles each | r01 |
-| Line and branch coverage | 90% | 99.7%, 99.3% | r09 |
-| Mutants caught (all, control) | 85%, 70% | 93%, 95% | r09 |
+| Line and branch coverage | 90% | 100%, 100% | r11 |
+| Mutants caught (all, control) | 85%, 70% | 97% (29 of 30), 95% (19 of 20) | r11 |
 | Standard cells | about 48,000 (ceiling 96,000) | 55,101 placed, 7,717 um2 | r09 |
 | Outline | 4:1 at 46% | 341.28 x 85.32 um (29,118 um2), 46.05% from synthesis, 50.9% routed | r09 |
 | Setup at SS, 941 ps, `func` and `shift` | 0 | +15.9 ps (`shift` +3,994 ps) | r09 |
@@ -45,37 +49,56 @@ each run in `runs/runs.rst`).
 
 ## Closed and open
 
-The last full sign-off run (r09, `make signoff-run RECORD=1` at commit
-4b09818 on the database built by `make signoff` at e56b82e) ended in SIGNOFF
-PASS: 29 checks passed, and frozen, antenna, rebuilt, levels and record had
-nothing to judge. `signoff/pending` is empty. The project's own checks passed
-on the same database: `scripts/check_floorplan.tcl`, `make check-layout`,
-`make scan-sim`, `make reset-sim` and `make views`
-(`runs/r09_clean_build.rst`). An uninterrupted `make signoff NUM_CORES=10`
-on another clean checkout (r10, 07:11 to 09:41) exited 0 with SIGNOFF PASS
-and built databases byte for byte equal to r09's.
+The release run (r11, `runs/r11_release.rst`) built commit 4a04a8f from a
+clean clone to GDS, took in 6b900de and 4df2a2b during the ECO (no stage
+input changed), and ran the part after the GDS with the release commit's
+`make signoff NUM_CORES=10 RELEASE=1` from a checkout beside the locked
+limits. `signoff run --release` ended in SIGNOFF PASS with 31 checks passed, `rebuilt` (16 of 16 committed views equal to the built ones) and `record` among them, and frozen, antenna and levels with nothing to judge. The floorplan and scan rules, `make check-layout`, `make hold-buffers`, `make scan-sim`, `make reset-sim`, `make views` and its LEF check passed; `make abstract-trial` failed on the model tolerance, below. Its stage logs equal r09's, so every layout figure in
+the table above is r09's and r11's alike.
 
 Closed: specification, interface, design review, reference model, the full
 RTL and its testbench, coverage and mutants (in CI), constraints for both
 modes, the flow to GDS with its own floorplan, grid, scan, clock-tree, ECO
-and view scripts, and every check of the sign-off run, slew included. The
-RTL is frozen at commit b709885 (specification 12.1), and the outline of the
-frozen netlist is stated in specification 10.1 and set as a goal on
-`die_area_um2`.
+and view scripts, every check of the sign-off run, and the locked outline
+(`die_area_um2` from 28,900 to 29,120 um2, 29,118 measured). The RTL is
+frozen at commit b709885 (specification 12.1). Since then every module with
+a `LANES` parameter rejects any value but 2 at elaboration (`make
+unit-lanes`), and the synthesized netlist of `LANES = 2` is unchanged
+(`1_synth.odb` byte for byte, `1_2_yosys.v` apart from source attributes).
+The hand-off views of both modes at SS and FF are committed and checked: the
+LEF against the database and the pin file (`make views-lef-check`), the
+models by reading them back, and pin access on all 266 signal pins of the
+LEF in an empty top (`make abstract-trial`).
 
 Open:
 
+- The timing models miss the tolerance of 5 ps (integration notes 3.3).
+  Against the block's own port slack they are optimistic at setup by up to
+  11.1 ps in `func` at SS and 21.1 ps in `shift` at FF, and pessimistic at
+  hold by about as much, on the long grid-out nets, so `make abstract-trial`
+  fails at every mode and corner. The cause is not found. The trial also
+  compares the four unread address bits, where the block's port slack is not
+  meaningful, and counts them as misses (`runs/r11_release.rst`).
+- Hold buffers are 4,869 of the 55,101 cells (76.8% of the cells added after
+  placement). By the kind of endpoint that each chain ends on: 2,923 only on
+  scan inputs, 159 only on SRAM pins, 148 only on flop D pins, 1,187 only on
+  other pins (many of them the scan-enable tree and SRAM inputs behind one
+  more cell) and 452 on more than one kind (`make hold-buffers`).
+- Mutants 7 and 108 survive the sign-off mutants check, which runs only the
+  top-level bench, since no port of the block shows them. Each fails a unit
+  bench at its unit's ports (faults `mutant_7_load_open` and
+  `mutant_108_request_hold`). Mutant 24 is caught from a random start, by two
+  of the six reset runs only.
 - The DRC deck ran on 63 of the die's 315 windows, which the tool draws.
 - Figures through the SRAMs rest on their typical-only timing view and are
   estimates, and the SRAMs are black boxes to DRC and LVS.
-- The three surviving mutants and why no port-level test catches them are in
-  `runs/r01_rtl_bench.rst`. The accuracy of the fixed-point arithmetic is
-  listed in specification 2.6.
-- The views are checked by reading them back, not by a top-level run.
+- The timing models hold no on-chip variation and leave out the paths
+  between `clk` and `axi_clk` and the reset bounds (integration notes 2 and
+  3.1). No chip has used the views yet.
+- The accuracy of the fixed-point arithmetic is listed in specification 2.6.
 - The first ECO routes the whole block again; only the local ECO after it
   keeps the wires of untouched nets. Its split of slow nets places the buffer
-  at the load where a net has one slow load, which does not shorten the wire
-  (`runs/r09_clean_build.rst`).
+  at the load where a net has one slow load (`runs/r09_clean_build.rst`).
 
 ## Layout of the repository
 
@@ -85,7 +108,7 @@ Open:
 | `rtl/` | SystemVerilog, one module per file, top `singaraja_pme` |
 | `tb/` | top-level testbench |
 | `tests/cases/` | vectors written by `model/make_cases.py` |
-| `tests/unit/` | unit benches of the lane and the control port |
+| `tests/unit/` | unit benches of the lane, the control port, the engine control and the load, and the lane-count check |
 | `tests/gate/` | gate-level scan shift and four-state reset simulations |
 | `tests/faults/` | damaging scripts that show the project's checks failing |
 | `model/` | bit-exact reference model |
@@ -93,6 +116,7 @@ Open:
 | `flow/` | OpenROAD-flow-scripts settings, Tcl hooks, ECO and hand-off views |
 | `scripts/` | floorplan, scan and layout rules on a flow database |
 | `signoff/` | sign-off configuration, limits and pending items |
+| `views/` | hand-off views written by `make views`: LEF, pin order, Liberty models and SDC |
 | `runs/` | run table, records, sign-off figures and layout pictures |
 
 ## Tools
@@ -108,24 +132,29 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It checks the model's vectors, runs the unit benches of the lane and the
-control port (`make unit`, Verilator), runs `signoff run --only
-lock,design,bench,coverage,mutants` (coverage is held to 90% of lines and
-branches), builds the design through detailed placement, runs `signoff run
---early` on the placed database, holds it to the floorplan and scan rules
-(`scripts/check_floorplan.tcl`) and runs the four-state reset simulation on
-the placed netlist. From a clean checkout it takes about 20 minutes on 8
-threads.
+It checks the model's vectors, runs the unit benches (`make unit`,
+Verilator: the lane, the control port, the engine control and the load) and
+the check that every lane count other than 2 stops elaboration, runs
+`signoff run --only lock,design,bench,coverage,mutants` (coverage is held to
+90% of lines and branches), builds the design through detailed placement,
+runs `signoff run --early` on the placed database, holds it to the floorplan
+and scan rules (`scripts/check_floorplan.tcl`) and runs the four-state reset
+simulation on the placed netlist. From a clean checkout it takes about 20
+minutes on 8 threads.
 
     make signoff NUM_CORES=8
 
 builds every stage from a clean checkout to GDS (`synth`, `floorplan`,
-`place`, `cts`, `grt`, `route`, `eco`, `eco-local`, `finish`, `gds`), then runs `signoff
-run signoff/singaraja_pme.toml` and the project's own checks: the floorplan
-and scan rules, `make check-layout` (register-file distance, clock-gated
-share, SLVT share and utilization on the final database), `make scan-sim`,
-`make reset-sim` and `make views`. Each stage keeps its database in
+`place`, `cts`, `grt`, `route`, `eco`, `eco-local`, `finish`, `gds`). It
+then writes the hand-off views (`make views`), runs `signoff run
+signoff/singaraja_pme.toml`, which holds the committed views in `views/`
+equal to the built ones, and the project's own checks: the floorplan and scan
+rules, `make check-layout` (register-file distance, clock-gated share, SLVT
+share and utilization on the final database), `make hold-buffers` (hold
+buffers by endpoint kind), `make scan-sim`, `make reset-sim` and `make
+abstract-trial` (the views read into an empty top, with pin access and the
+boundary timed against the block). Each stage keeps its database in
 `build/flow/` and is rebuilt only when its inputs' content changes. `make
-views` writes the hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC,
-pin order) into `build/views/`, and the GDS is `build/flow/final.gds`. Build
-results go to `build/`.
+views` writes the views into `build/views/` and checks the LEF against the
+database (`make views-lef-check`). The netlist and SPEF stay there, and the
+GDS is `build/flow/final.gds`. Build results go to `build/`.
