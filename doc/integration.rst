@@ -97,11 +97,46 @@ parasitics and propagated clocks, because with several corners loaded the FF
 model takes the SS clock-to-output delays. In ``func`` the scan enable is held
 at 0 and has no arcs. In ``shift`` it is held at 1, and the scan inputs and
 outputs carry the shift arcs. A corner is read as a pair, the max model with
-``read_liberty -max`` and the min model with ``read_liberty -min``. A Liberty
-arc has one delay, which the writer fills from the latest path. The min model
-therefore takes each clock-to-output table lower by the block's own spread
-between the latest and the earliest change of that output (up to 29 ps at
-SS), so that an output does not appear to change later than it can.
+``read_liberty -max`` and the min model with ``read_liberty -min``. The max
+model holds the latest change of each output and the min model the earliest,
+because a Liberty arc has one delay.
+
+Every setup and hold value is a table against the transition at the input
+pin, from 5 to 160 ps. Every clock-to-output delay and output transition is a
+table against the load, starting at the pin's own capacitance, which is the
+block's wire on that port, and running to 80 fF beyond it. The load tables
+hold the block's own timing at each load. ``write_timing_model`` scales only
+the port driver's delay with the load and keeps the port wire's delay at no
+load, which made the long grid-out nets up to 21 ps fast in the release 1.0
+views. Some
+of those nets are resistive. At SS, ``grid_out_exponent[4]`` leaves the block
+with a 244 ps rising transition into 5 fF and 420 ps into 20 fF, so the
+chip's receiver must be close to the pin.
+
+The clock pins are modelled with the transition that the block's own
+constraints give them through the BUFx4 driving cell, and without that cell's
+delay. The table below gives the transitions. A chip clock with a different
+transition at the pin shifts every arc by the change in the block's clock
+tree delay, which the models do not hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` rise, fall (ps)
+     - ``axi_clk`` rise, fall (ps)
+   * - SS, max model
+     - 21.1, 20.6
+     - 14.8, 16.0
+   * - SS, min model
+     - 19.2, 19.1
+     - 14.4, 15.7
+   * - FF, max model
+     - 10.8, 10.3
+     - 7.3, 7.2
+   * - FF, min model
+     - 10.1, 9.5
+     - 7.1, 7.0
 
 The arcs start at the pins. The models hold no input driver, no port delay,
 no clock uncertainty and no on-chip variation, because ``write_timing_model``
@@ -144,10 +179,6 @@ final database and the pin file (pin names, layers, shapes and positions, the
 size, the obstructions on every layer that carries a shape, and the supply
 straps), and every model must name the LEF's pins at its corner's supply.
 
-In the release run (r11) pin access found an access point on all 266 signal
-pins, but the models missed the tolerance. They are optimistic at setup by
-up to 11.1 ps in ``func`` at SS and 21.1 ps in ``shift`` at FF, and
-pessimistic at hold by about as much, on the long grid-out nets. The chip
-must keep that margin at those ports until the model script is mended. Every
-port where the model is optimistic has at least 180 ps of setup slack in
-``func`` at SS.
+The trial compares 490 port checks in each mode and corner. An input that
+drives nothing (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``) and an output
+tied to a constant have no check at either side, and the trial lists them.

@@ -48,7 +48,7 @@ views:
 	$(call views_step,pins)
 	$(call views_step,spef)
 	$(foreach mode,$(VIEWS_MODES),$(call views_step,sdc,$(mode))$(views_newline))
-	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_step,model,$(mode),$(corner))$(views_newline)$(call views_step,budget,$(mode),$(corner))$(views_newline)))
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_step,budget,$(mode),$(corner))$(views_newline)$(call views_step,model,$(mode),$(corner))$(views_newline)))
 	@cd $(VIEWS_DIR) && for file in $(VIEWS_COMMITTED); do \
 	  case $$file in \
 	    *.lib) sed -i '1i /* $(VIEWS_MARK) */' $$file ;; \

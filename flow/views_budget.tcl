@@ -22,11 +22,20 @@ read_sdc $::env(PME_ROOT)/constraints/$mode.sdc
 # Port slack of the block
 # ----------------------------------------------------------------------------
 
+# An input that drives nothing has no check. OpenSTA still gives its port a
+# slack (-1390 ps for the unread s_axi_awaddr[1:0] at SS), so it is written as
+# INF, as the model has no arc there.
 proc port_slacks {} {
+  set block  [ord::get_db_block]
   set slacks {}
   foreach port [get_ports *] {
     set setup [get_property $port slack_max]
     set hold  [get_property $port slack_min]
+    set net   [[$block findBTerm [get_full_name $port]] getNet]
+    if {[get_property $port direction] eq "input" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+      set setup INF
+      set hold  INF
+    }
     dict set slacks [get_full_name $port] [list $setup $hold]
   }
   return $slacks
@@ -34,15 +43,7 @@ proc port_slacks {} {
 
 set with_ocv [port_slacks]
 
-# The model holds no on-chip variation (write_timing_model ignores the
-# derates), so the slack that it must reproduce is the block's without them.
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late  1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late  1.0 -net_delay
-set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.0 -cell_delay [get_lib_cells */fakeram_256x64]
-
+nominal_derates
 set nominal [port_slacks]
 
 file mkdir $views/abstract
@@ -55,82 +56,23 @@ foreach port [lsort -dictionary [dict keys $nominal]] {
 close $file
 
 # ----------------------------------------------------------------------------
-# Model for min paths
+# Clock transitions for the models
 # ----------------------------------------------------------------------------
 
-# A Liberty arc has one delay, and write_timing_model fills it from the
-# latest path, so the model alone would let an output change later than the
-# block can and hide hold misses at the chip (up to 29 ps at SS). The model
-# for min paths takes each clock-to-output table lower by the block's own
-# spread between the latest and the earliest change of that output.
-proc arrivals {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set found  {}
-  foreach edge {rise fall} {
+# The models take the transition that the BUFx4 of common.sdc gives each
+# clock pin, without its delay, which the chip's own clock tree replaces.
+set file [open $views/abstract/clock_transitions_${mode}_$corner.sdc w]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
     foreach side {min max} {
-      set paths [$vertex path_iterator $edge $side]
-      while {[$paths has_next]} {
-        set arrival [sta::time_sta_ui [[$paths next] arrival]]
-        set key     [list $edge $side]
-        if {![dict exists $found $key]} {
-          dict set found $key $arrival
-        } else {
-          dict set found $key [tcl::mathfunc::$side $arrival [dict get $found $key]]
-        }
+      foreach edge {rise fall} {
+        puts $file [format "set_input_transition -%s -%s %.3f \[get_ports %s\]" \
+                      $edge $side [get_property $source slew_${side}_$edge] [get_full_name $source]]
       }
-      $paths finish
-    }
-  }
-  return $found
-}
-
-set spreads {}
-foreach port [get_ports * -filter "direction == output"] {
-  set at_port [arrivals [sta::get_port_pin $port]]
-  foreach edge {rise fall} {
-    if {[dict exists $at_port [list $edge max]]} {
-      dict set spreads [get_full_name $port] $edge \
-        [expr {[dict get $at_port [list $edge max]] - [dict get $at_port [list $edge min]]}]
     }
   }
 }
-
-foreach {suffix for_min} {"" 0 _min 1} {
-  set input  [open $views/abstract/${name}_raw.lib]
-  set output [open $views/$name$suffix.lib w]
-  set pin ""
-  set direction ""
-  set table ""
-  set changed 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^library \(} $line]} {
-      set line "library ($name$suffix) \{"
-    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-      set direction ""
-      set table ""
-    } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
-    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge] && $direction eq "output"} {
-      set table $edge
-    } elseif {[regexp {^\s*\w+_transition\(} $line]} {
-      set table ""
-    } elseif {[regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values] && $table ne "" && $for_min} {
-      if {![dict exists $spreads $pin $table]} {
-        error "$name$suffix.lib: no block spread for $pin $table"
-      }
-      set spread [dict get $spreads $pin $table]
-      set line "${indent}values(\"[join [lmap value [split $values ,] {format %.5f [expr {$value - $spread}]}] ,]\");"
-      set table ""
-      incr changed
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-  if {$for_min && $changed == 0} {
-    error "$name$suffix.lib: no clock-to-output table found"
-  }
-}
-puts "$name: $changed clock-to-output tables lowered in ${name}_min.lib"
+close $file
 
 # ----------------------------------------------------------------------------
 # Port budgets at the pins

@@ -20,3 +20,18 @@ foreach {key tag} {ss SS ff FF} {
   lappend files $library_dir/fakeram_256x64.lib
   dict set corner_libraries $key $files
 }
+
+# ----------------------------------------------------------------------------
+# Timing without on-chip variation
+# ----------------------------------------------------------------------------
+
+# The models hold no on-chip variation (write_timing_model ignores the
+# derates), so the block is timed against them without it.
+proc nominal_derates {} {
+  set_timing_derate -early 1.0 -cell_delay
+  set_timing_derate -late  1.0 -cell_delay
+  set_timing_derate -early 1.0 -net_delay
+  set_timing_derate -late  1.0 -net_delay
+  set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram_256x64]
+  set_timing_derate -late  1.0 -cell_delay [get_lib_cells */fakeram_256x64]
+}

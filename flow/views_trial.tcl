@@ -140,6 +140,7 @@ puts $report "port,group,check,block_ps,model_ps,difference_ps"
 set worst {}
 set failures {}
 set compared 0
+set unchecked {}
 while {[gets $reference line] >= 0} {
   lassign [split $line ,] port direction setup hold
   if {$direction in {power ground} || $port in {clk axi_clk rst_n s_axi_aresetn} || $port in $held} {
@@ -156,6 +157,8 @@ while {[gets $reference line] >= 0} {
     if {$block_slack eq "INF" || $model_slack eq "INF"} {
       if {$block_slack ne $model_slack} {
         lappend failures "$port $check: block $block_slack, model $model_slack"
+      } else {
+        lappend unchecked "$port $check"
       }
       continue
     }
@@ -178,6 +181,9 @@ puts [format "%-10s %-6s %10s  %s" group check worst_ps port]
 foreach key [lsort [dict keys $worst]] {
   lassign [dict get $worst $key] difference port
   puts [format "%-10s %-6s %10.2f  %s" {*}$key $difference $port]
+}
+if {[llength $unchecked]} {
+  puts "no check at block or model: [join $unchecked {, }]"
 }
 if {$compared == 0} {
   error "no port slack compared"
