@@ -182,3 +182,12 @@ straps), and every model must name the LEF's pins at its corner's supply.
 The trial compares 490 port checks in each mode and corner. An input that
 drives nothing (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``) and an output
 tied to a constant have no check at either side, and the trial lists them.
+
+In run r12 pin access found an access point on all 266 signal pins, and
+every port check agreed with the block within 2.3 ps at both corners and in
+both modes. The largest differences were at ``grid_in_data[25]``, an input
+with 8.3 fF of pin capacitance: the model is 2.2 ps optimistic at hold, and
+at FF 1.5 ps pessimistic at setup. The chip can take the model's port slack
+as the block's within the 5 ps tolerance. A model with one output 11 ps
+early, the error of the release 1.0 models, fails the trial (fault
+``model_output_early``).

@@ -140,6 +140,17 @@ needs   = ["build/views/singaraja_pme.lef", "build/views/singaraja_pme.pins", "b
 command = "make views-lef-check"
 says    = "is not in the database"
 
+# Fault of the timing models
+
+[[fault]]
+name    = "model_output_early"
+build   = "python3 tests/faults/model_output_early.py"
+needs   = ["build/views/singaraja_pme.lef", "build/views/singaraja_pme_func_ss.lib",
+           "build/views/singaraja_pme_func_ss_min.lib", "build/views/singaraja_pme_func_ss_budget.sdc",
+           "build/views/abstract/block_func_ss.csv"]
+command = "make abstract-trial"
+says    = "port checks differ by more than 5.0 ps"
+
 # Mutants that no port of the block shows, each failing a unit bench
 
 [[fault]]
