@@ -126,3 +126,14 @@ does not give. From r06 on, timing, DRC and area are the sign-off run's.
      - 0
      - 7,717 cells, 6,320 SRAM
      - 12.04%
+   * - r12 timing models mended
+     - ab70487 on the r11 build
+     - views and SIGNOFF PASS with ``--release`` (31 checks) on the r11
+       build; trial within 2.2 ps
+     - +15.9
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 7,717 cells, 6,320 SRAM
+     - 12.04%

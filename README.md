@@ -10,14 +10,14 @@ and placed four times on the chip.
 
 ![Routed block, 341.28 x 85.32 um, M1 to M7](doc/layout.png)
 
-Release 1.0 is commit 4df2a2b. Its clean build to GDS and `make signoff
-NUM_CORES=10 RELEASE=1` (`signoff run --release`, run r11) ended in SIGNOFF
-PASS with 31 checks, the lock compared and nothing pending. Every project
-check passed except the top-level trial of the views, whose timing models
-miss their 5 ps tolerance. The views that chip integration takes are in
-`views/`, written by `make views` and held equal to the built ones by the
-sign-off run. What is closed and what is open is listed under "Closed and open"
-below.
+Release 1.0 is commit 4df2a2b, signed off in run r11. Release 1.1 is commit
+ab70487: the same database with timing models that meet their 5 ps
+tolerance in the top-level trial. `make signoff NUM_CORES=10 RELEASE=1`
+(`signoff run --release`, run r12) ended in SIGNOFF PASS with 31 checks, the
+lock compared and nothing pending, and every project check passed. The
+views that chip integration takes are in `views/`, written by `make views`
+and held equal to the built ones by the sign-off run. What is closed and
+what is open is listed under "Closed and open" below.
 
 ## Targets and results
 
@@ -49,12 +49,17 @@ each run in `runs/runs.rst`).
 
 ## Closed and open
 
-The release run (r11, `runs/r11_release.rst`) built commit 4a04a8f from a
-clean clone to GDS, took in 6b900de and 4df2a2b during the ECO (no stage
-input changed), and ran the part after the GDS with the release commit's
-`make signoff NUM_CORES=10 RELEASE=1` from a checkout beside the locked
-limits. `signoff run --release` ended in SIGNOFF PASS with 31 checks passed, `rebuilt` (16 of 16 committed views equal to the built ones) and `record` among them, and frozen, antenna and levels with nothing to judge. The floorplan and scan rules, `make check-layout`, `make hold-buffers`, `make scan-sim`, `make reset-sim`, `make views` and its LEF check passed; `make abstract-trial` failed on the model tolerance, below. Its stage logs equal r09's, so every layout figure in
-the table above is r09's and r11's alike.
+The release run r11 (`runs/r11_release.rst`) built commit 4a04a8f from a
+clean clone to GDS and signed it off with `--release`. Its stage logs equal
+r09's, so every layout figure in the table above is r09's and r11's alike.
+Run r12 (`runs/r12_models.rst`) ran `make signoff NUM_CORES=10 RELEASE=1` of
+commit ab70487 on that build from a checkout beside the locked limits. The
+content stamps found every flow stage up to date, so it wrote the views
+again, ran `signoff run --release` (SIGNOFF PASS, 31 checks, `rebuilt` 16 of
+16) and every project check: the floorplan and scan rules, `make
+check-layout`, `make hold-buffers`, `make scan-sim`, `make reset-sim`, `make
+views` with its LEF check, and `make abstract-trial`, whose port slacks
+agree with the block's within 2.2 ps at every mode and corner.
 
 Closed: specification, interface, design review, reference model, the full
 RTL and its testbench, coverage and mutants (in CI), constraints for both
@@ -72,13 +77,6 @@ LEF in an empty top (`make abstract-trial`).
 
 Open:
 
-- The timing models miss the tolerance of 5 ps (integration notes 3.3).
-  Against the block's own port slack they are optimistic at setup by up to
-  11.1 ps in `func` at SS and 21.1 ps in `shift` at FF, and pessimistic at
-  hold by about as much, on the long grid-out nets, so `make abstract-trial`
-  fails at every mode and corner. The cause is not found. The trial also
-  compares the four unread address bits, where the block's port slack is not
-  meaningful, and counts them as misses (`runs/r11_release.rst`).
 - Hold buffers are 4,869 of the 55,101 cells (76.8% of the cells added after
   placement). By the kind of endpoint that each chain ends on: 2,923 only on
   scan inputs, 159 only on SRAM pins, 148 only on flop D pins, 1,187 only on
@@ -87,14 +85,26 @@ Open:
 - Mutants 7 and 108 survive the sign-off mutants check, which runs only the
   top-level bench, since no port of the block shows them. Each fails a unit
   bench at its unit's ports (faults `mutant_7_load_open` and
-  `mutant_108_request_hold`). Mutant 24 is caught from a random start, by two
-  of the six reset runs only.
+  `mutant_108_request_hold`). A design assertion cannot catch them in the
+  sign-off check either, because it reads the RTL without assertions. This
+  was tried on a branch that was not merged: with the two invariants as
+  assertions in `pme_control` and `pme_load`, both stayed survivors, and
+  synthesis mapped the logic differently (50,093 cells against 50,188).
+  Mutant 24 is caught from a random start, by two of the six reset runs
+  only.
 - The DRC deck ran on 63 of the die's 315 windows, which the tool draws.
 - Figures through the SRAMs rest on their typical-only timing view and are
   estimates, and the SRAMs are black boxes to DRC and LVS.
 - The timing models hold no on-chip variation and leave out the paths
   between `clk` and `axi_clk` and the reset bounds (integration notes 2 and
-  3.1). No chip has used the views yet.
+  3.1). They assume the clock pin transition of the block's own constraints.
+  The trial's largest remaining difference, 2.2 ps at hold on
+  `grid_in_data[25]`, is at an input with 8.3 fF of pin capacitance, which
+  the trial drives as a lumped load; its cause was not traced further. No
+  chip has used the views yet.
+- Some grid-out port nets are long and resistive. `grid_out_exponent[4]`
+  leaves the block with a 244 ps transition into 5 fF at SS (integration
+  notes 3.1).
 - The accuracy of the fixed-point arithmetic is listed in specification 2.6.
 - The first ECO routes the whole block again; only the local ECO after it
   keeps the wires of untouched nets. Its split of slow nets places the buffer
