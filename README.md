@@ -72,8 +72,9 @@ unit-lanes`), and the synthesized netlist of `LANES = 2` is unchanged
 (`1_synth.odb` byte for byte, `1_2_yosys.v` apart from source attributes).
 The hand-off views of both modes at SS and FF are committed and checked: the
 LEF against the database and the pin file (`make views-lef-check`), the
-models by reading them back, and pin access on all 266 signal pins of the
-LEF in an empty top (`make abstract-trial`).
+models by reading them back, and in an empty top (`make abstract-trial`)
+pin access on all 266 signal pins and the port slack of every model within
+2.2 ps of the block's own, against a tolerance of 5 ps (r12).
 
 Open:
 
