@@ -196,24 +196,6 @@ if {$core_area <= 0} {
 # Figures and verdict
 # ----------------------------------------------------------------------------
 
-dict set figures failures [llength $failures]
-set pairs {}
-set lines {}
-dict for {key value} $figures {
-  lappend pairs "$key=$value"
-  lappend lines "$key $value"
-}
-puts "figures [join $pairs]"
-if {[info exists env(LAYOUT_FIGURES)]} {
-  set handle [open $env(LAYOUT_FIGURES) w]
-  puts $handle [join $lines "\n"]
-  close $handle
-  puts "info  figures written to $env(LAYOUT_FIGURES)"
-}
-
-if {[llength $failures] > 0} {
-  puts "check_layout: [llength $failures] failures"
-  exit 1
-}
+finish_check check_layout $figures LAYOUT_FIGURES
 puts "check_layout: all checks passed"
 exit 0

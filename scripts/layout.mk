@@ -26,3 +26,19 @@ hold-buffers:
 	@mkdir -p $(dir $(HOLD_REPORT))
 	HOLD_BUFFERS_REPORT=$(HOLD_REPORT) HOLD_PLACED_ODB=$(HOLD_PLACED) \
 	  $(OPENROAD) -db $(HOLD_ODB) $(PME_ROOT)/scripts/hold_buffers.tcl
+
+PORTS_ODB    ?= $(FLOW_DIR)/final.odb
+PORTS_SPEF   ?= $(RESULTS)/6_final.spef
+PORTS_REPORT ?= $(LAYOUT_DIR)/ports.txt
+
+.PHONY: port-check
+
+# Port registers beside their pins and port wires (Specification 11). As for
+# check-layout, neither the database nor the SPEF is a prerequisite. The
+# figures go beside the report, as ports_figures.txt by default.
+port-check:
+	@test -f "$(PORTS_ODB)" || { echo "port-check: $(PORTS_ODB) not found; run the flow or set PORTS_ODB"; exit 1; }
+	@test -f "$(PORTS_SPEF)" || { echo "port-check: $(PORTS_SPEF) not found; run the flow or set PORTS_SPEF"; exit 1; }
+	@mkdir -p $(dir $(PORTS_REPORT))
+	PORTS_SPEF=$(PORTS_SPEF) PORTS_REPORT=$(PORTS_REPORT) PORTS_FIGURES=$(basename $(PORTS_REPORT))_figures.txt \
+	  $(OPENROAD) -db $(PORTS_ODB) $(PME_ROOT)/scripts/check_ports.tcl

@@ -11,6 +11,29 @@ proc pass {message} {
   puts "pass  $message"
 }
 
+# Prints the figures, writes them to the file that FIGURES_VARIABLE names in
+# the environment, if set, and exits 1 after any failure.
+proc finish_check {check figures figures_variable} {
+  dict set figures failures [llength $::failures]
+  set pairs {}
+  set lines {}
+  dict for {key value} $figures {
+    lappend pairs "$key=$value"
+    lappend lines "$key $value"
+  }
+  puts "figures [join $pairs]"
+  if {[info exists ::env($figures_variable)]} {
+    set handle [open $::env($figures_variable) w]
+    puts $handle [join $lines "\n"]
+    close $handle
+    puts "info  figures written to $::env($figures_variable)"
+  }
+  if {[llength $::failures] > 0} {
+    puts "$check: [llength $::failures] failures"
+    exit 1
+  }
+}
+
 # The caller sets ::units from the loaded block.
 proc um {value} {
   return [expr {double($value) / $::units}]

@@ -108,6 +108,13 @@ needs   = ["build/flow/final.odb"]
 command = "make check-layout"
 says    = "no register-file flops found; clock gating cannot be checked"
 
+[[fault]]
+name    = "port_register_far"
+build   = "openroad -no_splash -exit tests/faults/move_port_register.tcl"
+needs   = ["build/flow/final.odb", "build/flow/results/asap7/singaraja_pme/base/6_final.spef"]
+command = "make port-check"
+says    = "grid_out_data[34] port register over 20.0 um from its pin"
+
 # Faults of the gate-level scan and reset simulations
 
 [[fault]]
