@@ -2,6 +2,9 @@
 # global_place_post.tcl  Scan stitching and checks after global placement
 # ============================================================================
 
+source [file join $::env(PME_ROOT) flow ports.tcl]
+port_release
+
 source [file join $::env(PME_ROOT) flow scan.tcl]
 
 scan_stitch_chains [file join $::env(REPORTS_DIR) scan_chains.txt]

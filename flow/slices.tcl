@@ -192,6 +192,11 @@ set middle_row [expr {(($height_dbu / $row_dbu) - $input_rows) / 2}]
 set input_bottom [expr {[$core yMin] + $middle_row * $row_dbu}]
 set input_top    [expr {$input_bottom + $input_rows * $row_dbu}]
 
+# The outermost rows at the north and south edges stay outside the fences for
+# the grid port registers.
+set fence_bottom [expr {[$core yMin] + $::port_band_rows * $row_dbu}]
+set fence_top    [expr {[$core yMax] - $::port_band_rows * $row_dbu}]
+
 set zone_left [expr {[$core xMin] + (((($centre_left + $centre_right - $zone_dbu) / 2) - [$core xMin]) / $site_dbu) * $site_dbu}]
 
 # ----------------------------------------------------------------------------
@@ -208,8 +213,8 @@ for {set bit 0} {$bit < $bit_count} {incr bit} {
 
   set region [odb::dbRegion_create $block "regfile_slice_$bit"]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $left [$core yMin] $right $input_bottom
-  odb::dbBox_create $region $left $input_top $right [$core yMax]
+  odb::dbBox_create $region $left $fence_bottom $right $input_bottom
+  odb::dbBox_create $region $left $input_top $right $fence_top
   set group [odb::dbGroup_create $region "regfile_slice_$bit"]
   foreach inst [concat [dict get $slice_flops $bit] [dict get $slice_cells $bit]] {
     $group addInst $inst

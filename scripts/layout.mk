@@ -33,7 +33,7 @@ PORTS_REPORT ?= $(LAYOUT_DIR)/ports.txt
 
 .PHONY: port-check
 
-# Port registers beside their pins and port wires (Specification 11). As for
+# Port registers beside their pins and port wires. As for
 # check-layout, neither the database nor the SPEF is a prerequisite. The
 # figures go beside the report, as ports_figures.txt by default.
 port-check:
