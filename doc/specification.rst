@@ -608,9 +608,12 @@ In mode ``func``, ``scan_en`` is 0. In mode ``shift``, ``scan_en`` is 1 and
 both clocks run at 100 MHz from the tester. Scan is full scan, inserted on the
 database by the flow's own script. The kit's scan flip-flop has only an
 inverted output, so each chain inverts the data. There are eight chains on
-``scan_in[7:0]`` and ``scan_out[7:0]``, stitched in placement order. No chain
-mixes the two clocks and no chain ends on a synchronizer's first stage. The
-RTL declares the scan ports and ties ``scan_out`` low. Every clock gate is a
+``scan_in[7:0]`` and ``scan_out[7:0]``. They are stitched by location after
+global placement and stitched again in clock-tree order once the tree is
+built, so that neighbours in a chain share a leaf or a branch of the tree.
+Each clock's flops are then cut into chains of equal length, 7 chains of 962
+on ``clk`` and 1 of 135 on ``axi_clk``. No chain mixes the two clocks and no
+chain ends on a synchronizer's first stage. The RTL declares the scan ports and ties ``scan_out`` low. Every clock gate is a
 ``pme_clock_gate`` around the kit's ICG cell, with its test enable on
 ``scan_en``.
 
@@ -665,7 +668,8 @@ control port and the sequencer at the west end. With nine macros and channels
 taking 9 x 24.72 = 222 um, the centre is about 120 um wide.
 
 The register file is bit-sliced. Each slice holds bit k of all 64 entries and
-its read multiplexers and runs vertically through the full height, with the
+its read multiplexers and runs vertically through the full height, apart from
+the six outermost rows at each edge, which hold the grid port registers, with the
 lane input register bits that it feeds at its mid-height. A slice of 85 um
 then places no flop more than about 45 um from them, under the 60 um limit.
 The centre is the most congested region, so the placement script holds its
@@ -685,8 +689,10 @@ this figure (doc/integration.rst).
 ---------------
 
 The tree is built by the flow's own script, with clock wires estimated on M5.
-The SRAM clock pins are taken off the tree before it is built and joined to the
-register tree afterwards. ``axi_clk`` drives only the control port at the west
+The SRAM clock pins are taken off the tree before it is built. Each is then
+driven by a buffer of its own from the register tree, three levels above the
+leaf nearest to it, so that the SRAM clocks early enough to meet the 50 ps
+hold time of its inputs without hold buffers. ``axi_clk`` drives only the control port at the west
 end, and its registers that exchange data with the core are balanced against
 the core tree.
 
@@ -736,6 +742,45 @@ Every input and output is registered beside its pin, except the ready inputs
 of the outgoing channels (``grid_out_ready``, ``s_axi_bready``,
 ``s_axi_rready``). Each of these drives only the hold enable of its output
 register, because a registered ready would lose or repeat a transfer.
+
+The port registers are placed beside their pins before global placement, in
+the outermost rows of the north and south edges for the grid ports and along
+the west edge for the control port. ``make port-check`` checks the final
+database and its extracted parasitics. The port register of an output drives
+the pin through buffers and inverters only. The port registers of an input are
+the flip-flops whose D pin it reaches through buffers, inverters and at most
+three gates of their enable logic, because synthesis builds an enable
+multiplexer from one or two gates and a valid reaches the multiplexers of its
+bus through the AND with its ready. Any other path fails as not registered.
+The limits and the ports left out are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Limit or ports
+     - Reason
+   * - Port register to pin, Manhattan, from the centre of the pin shape
+     - at most 20 um, to each port register
+     - registered beside the pin
+   * - Wire of the net on the pin, ground and coupling, no pin capacitance
+     - under 5 fF
+     - registered beside the pin
+   * - Left out: clocks and resets
+     - ``clk``, ``axi_clk``, ``rst_n``, ``s_axi_aresetn``
+     - clock pins, and each reset goes to a synchronizer (section 9.2)
+   * - Left out: test ports
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - test ports, with the scan shift budget above (section 9.3)
+   * - Left out: ready inputs
+     - ``grid_out_ready``, ``s_axi_bready``, ``s_axi_rready``
+     - each drives only the hold enable of its output register
+   * - Left out: constant outputs
+     - outputs driven by a tie cell, found in the netlist
+     - no register to place
+   * - Left out: unread inputs
+     - inputs with no load, found in the netlist
+     - no register to place
 
 12 Verification
 ===============

@@ -26,10 +26,14 @@ puts "Clock tree: non-default rule taken off $ruled nets"
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin joins the input net of the leaf buffer nearest to it,
-# one buffer ahead of the registers beside the macro. Every SRAM input needs
-# about 50 ps of hold at FF, and the earlier clock takes part of that from the
-# hold buffers and gives it to the read path (runs/r05_crossing_balance.rst).
+# Each SRAM clock pin is driven by a buffer of its own from the tree three
+# levels above the leaf buffer nearest to it. Every SRAM input needs 50 ps of
+# hold at every corner, and the earlier clock gives that margin to the hold
+# checks and takes it from the read path's capture, which has time to spare.
+# The 25 fF clock pin sits behind the buffer, because on the upper tree net
+# itself it slowed a whole branch by 130 ps.
+set sram_clock_levels 3
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match "SDFH*" [[$inst getMaster] getName]]} {
@@ -77,10 +81,29 @@ foreach inst [$block getInsts] {
       set best_distance $distance
     }
   }
-  $clock_pin connect $best
+  for {set level 1} {$level < $sram_clock_levels} {incr level} {
+    set driver ""
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "*BUF*" [[$driver getMaster] getName]]} {
+      break
+    }
+    set best [[$driver findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$joined"]
+  set buffer_net [odb::dbNet_create $block "sram_clock_$joined"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffer_net
+  $clock_pin connect $buffer_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
   incr joined
 }
-puts "Clock tree: $joined SRAM clock pins joined one buffer ahead of the register leaves"
+puts "Clock tree: $joined SRAM clock pins on buffers $sram_clock_levels levels above the register leaves"
 
 # ----------------------------------------------------------------------------
 # AXI clock balanced against the core clock
@@ -145,9 +168,33 @@ read_sdc $::env(PME_SDC_FILE)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Scan chains in clock-tree order
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed, so
+# neighbours often sat on different leaves, and the launch clock's early
+# derate against the capture's late one cost hold buffers on most crossings.
+source [file join $::env(PME_ROOT) flow scan_tree.tcl]
+
+set flop_latency [dict create]
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    dict set flop_latency [[sta::sta_to_db_pin $pin] getInst] [dict get $corners fast]
+  }
+}
+scan_restitch_chains [file join $::env(REPORTS_DIR) scan_chains_cts.txt] $flop_latency
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Hold repair may use the kit's hold buffers (HB*xp67), which the platform
+# bars to ease congestion. An input port's register lies at its pin, and its
+# minimum input delay of 0 at the mean clock arrival asks for about 40 ps at
+# FF, which one HB4xp67 gives and a BUFx2 takes four to give.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

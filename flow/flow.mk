@@ -39,12 +39,15 @@ FLOORPLAN_INPUTS := $(PME_ROOT)/flow/config.mk \
                     $(PME_ROOT)/flow/pdn.tcl \
                     $(PME_ROOT)/flow/parasitics.tcl
 PLACE_INPUTS     := $(PME_ROOT)/flow/global_place_pre.tcl \
+                    $(PME_ROOT)/flow/ports.tcl \
                     $(PME_ROOT)/flow/slices.tcl \
                     $(PME_ROOT)/flow/synchronizers.tcl \
                     $(PME_ROOT)/flow/global_place_post.tcl \
                     $(PME_ROOT)/flow/checks.tcl \
                     $(PME_ROOT)/flow/detail_place_post.tcl
 CTS_INPUTS       := $(PME_ROOT)/flow/config_cts.mk \
+                    $(PME_ROOT)/flow/scan.tcl \
+                    $(PME_ROOT)/flow/scan_tree.tcl \
                     $(PME_ROOT)/flow/cts_pre.tcl \
                     $(PME_ROOT)/flow/cts_post.tcl
 ROUTE_INPUTS     := $(PME_ROOT)/flow/config_route.mk

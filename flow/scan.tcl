@@ -266,11 +266,10 @@ proc scan_stitch {chain index} {
   scan_remove_dangling $old_net
 }
 
-proc scan_stitch_chains {report_file} {
-  set block [ord::get_db_block]
-
+# Scan flops of each clock
+proc scan_domains {} {
   set domains [dict create clk {} axi_clk {}]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![scan_is_flop $inst]} {
       continue
     }
@@ -280,6 +279,13 @@ proc scan_stitch_chains {report_file} {
     }
     dict lappend domains $port $inst
   }
+  return $domains
+}
+
+proc scan_stitch_chains {report_file} {
+  set block [ord::get_db_block]
+
+  set domains [scan_domains]
   foreach {port chains} [list clk $::scan_core_chains axi_clk $::scan_axi_chains] {
     if {[llength [dict get $domains $port]] < [llength $chains]} {
       error "$port has too few flops for [llength $chains] chains"
