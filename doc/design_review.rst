@@ -12,7 +12,8 @@ SINGARAJA-PME Design Review
 The plan was reviewed by reading it against the requirements, once for each
 kind of failure (ordinary operation, limits, errors and mode changes, budgets)
 and once in general, and later a second time for clocks, resets and the table
-guard. Every finding below was fixed in the specification. The table gives the
+guard. Finding 15 came from reading the timing models of release 1.1. Every
+finding below was fixed in the specification. The table gives the
 failing case, its severity, the fix and the test or run that covers it. Bench
 runs are named by their plusargs (``test=NAME``) in ``tb/pme_tb.sv``.
 
@@ -149,6 +150,16 @@ runs are named by their plusargs (``test=NAME``) in ``tb/pme_tb.sv``.
      - A blocked start stays pending and begins once when the bit clears. A
        START written in COMPUTE or UNLOAD answers SLVERR (interface 3.3).
      - ``test=table`` and ``test=axi``
+   * - 15
+     - The release 1.1 timing model showed port registers far from their
+       pins. 37 of 110 outputs carried over 5 fF of the block's own wire,
+       ``grid_out_exponent[4]`` rose in 420 ps into 20 fF at SS, and
+       ``grid_in_ready`` left 676 ps after the clock pin.
+     - Medium
+     - Every port register is fixed beside its pin before global placement,
+       within 20 um, with under 5 fF on each port net (specification 11).
+     - ``make port-check`` on the final database, and the fault
+       ``port_register_far``
 
 2 Checked and found sound
 =========================

@@ -161,7 +161,9 @@ then writes the hand-off views (`make views`), runs `signoff run
 signoff/singaraja_pme.toml`, which holds the committed views in `views/`
 equal to the built ones, and the project's own checks: the floorplan and scan
 rules, `make check-layout` (register-file distance, clock-gated share, SLVT
-share and utilization on the final database), `make hold-buffers` (hold
+share and utilization on the final database), `make port-check` (each port
+register within 20 um of its pin and each port net under 5 fF of wire, on the
+final database and its extracted parasitics), `make hold-buffers` (hold
 buffers by endpoint kind), `make scan-sim`, `make reset-sim` and `make
 abstract-trial` (the views read into an empty top, with pin access and the
 boundary timed against the block). Each stage keeps its database in
