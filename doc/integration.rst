@@ -108,16 +108,19 @@ block's wire on that port, and running to 80 fF beyond it. The load tables
 hold the block's own timing at each load. ``write_timing_model`` scales only
 the port driver's delay with the load and keeps the port wire's delay at no
 load, which made the long grid-out nets up to 21 ps fast in the release 1.0
-views. Some
-of those nets are resistive. At SS, ``grid_out_exponent[4]`` leaves the block
-with a 244 ps rising transition into 5 fF and 420 ps into 20 fF, so the
-chip's receiver must be close to the pin.
+views. Every port register now lies beside its pin (specification 11), so no
+output carries more than 0.82 fF of its own wire and no output transition at
+the first load exceeds 15 ps at SS (release 1.2, run r13). The chip's
+receiver may be placed anywhere that its own budget allows.
 
 The clock pins are modelled with the transition that the block's own
 constraints give them through the BUFx4 driving cell, and without that cell's
-delay. The table below gives the transitions. A chip clock with a different
-transition at the pin shifts every arc by the change in the block's clock
-tree delay, which the models do not hold.
+delay. The table below gives the transitions. In release 1.2 the ``clk`` pin
+has 12.6 fF in its models, against 2.9 fF in release 1.1, because the first
+buffer of the block's clock tree lies farther from the pin, so its
+transitions are two to three times those of release 1.1. A chip clock with a different transition
+at the pin shifts every arc by the change in the block's clock tree delay,
+which the models do not hold.
 
 .. list-table::
    :header-rows: 1
@@ -126,17 +129,17 @@ tree delay, which the models do not hold.
      - ``clk`` rise, fall (ps)
      - ``axi_clk`` rise, fall (ps)
    * - SS, max model
-     - 21.1, 20.6
-     - 14.8, 16.0
+     - 60.0, 50.0
+     - 15.0, 16.2
    * - SS, min model
-     - 19.2, 19.1
-     - 14.4, 15.7
+     - 57.8, 48.2
+     - 14.6, 15.8
    * - FF, max model
-     - 10.8, 10.3
-     - 7.3, 7.2
+     - 25.6, 22.8
+     - 7.3, 7.3
    * - FF, min model
-     - 10.1, 9.5
-     - 7.1, 7.0
+     - 24.9, 22.1
+     - 7.2, 7.1
 
 The arcs start at the pins. The models hold no input driver, no port delay,
 no clock uncertainty and no on-chip variation, because ``write_timing_model``
@@ -179,15 +182,19 @@ final database and the pin file (pin names, layers, shapes and positions, the
 size, the obstructions on every layer that carries a shape, and the supply
 straps), and every model must name the LEF's pins at its corner's supply.
 
-The trial compares 490 port checks in each mode and corner. An input that
-drives nothing (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``) and an output
-tied to a constant have no check at either side, and the trial lists them.
+The trial compares 490 port checks in ``func`` and 482 in ``shift`` at each
+corner. An input that drives nothing (``s_axi_awaddr[1:0]``,
+``s_axi_araddr[1:0]``) and an output tied to a constant have no check at
+either side, and the trial lists them.
 
-In run r12 pin access found an access point on all 266 signal pins, and
-every port check agreed with the block within 2.3 ps at both corners and in
-both modes. The largest differences were at ``grid_in_data[25]``, an input
-with 8.3 fF of pin capacitance: the model is 2.2 ps optimistic at hold, and
-at FF 1.5 ps pessimistic at setup. The chip can take the model's port slack
-as the block's within the 5 ps tolerance. A model with one output 11 ps
+In run r13 pin access found an access point on all 266 signal pins, and
+every port check agreed with the block within 4.8 ps at both corners and in
+both modes. The largest differences are at SS, 4.7 to 4.8 ps on the grid and
+scan ports, where release 1.1 stayed within 2.2 ps; they are thought to come
+from the ``clk`` pin's larger load (section 3.1), which was not traced. In
+``shift`` the scan ports of chains 5 and 6 have no check at either side,
+because those chains start and end on flops behind the register-file clock
+gates, which pass no clock in that mode. The chip can take the model's port
+slack as the block's within the 5 ps tolerance. A model with one output 11 ps
 early, the error of the release 1.0 models, fails the trial (fault
 ``model_output_early``).

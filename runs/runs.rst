@@ -9,7 +9,7 @@ Flow runs
 The runs that decided something are listed below. Timing is at the SS corner
 with 5% OCV and the full uncertainty; a dash marks a figure that the stage
 does not give. From r06 on, timing, DRC and area are the sign-off run's.
-``runs/signoff.csv`` holds the main figures of r09, written by ``signoff run
+``runs/signoff.csv`` holds the main figures of r13, written by ``signoff run
 --record``; later runs are compared with it.
 
 .. list-table::
@@ -137,3 +137,13 @@ does not give. From r06 on, timing, DRC and area are the sign-off run's.
      - 0
      - 7,717 cells, 6,320 SRAM
      - 12.04%
+   * - r13 hold recovery, port registers, release 1.2
+     - 0c8fa79 build, 68e26e4 sign-off
+     - GDS, SIGNOFF PASS with ``--release`` (31 checks); 347 hold buffers
+     - +25.3
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 7,377 cells, 6,320 SRAM
+     - 13.14%

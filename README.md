@@ -10,14 +10,15 @@ and placed four times on the chip.
 
 ![Routed block, 341.28 x 85.32 um, M1 to M7](doc/layout.png)
 
-Release 1.0 is commit 4df2a2b, signed off in run r11. Release 1.1 is commit
-ab70487: the same database with timing models that meet their 5 ps
-tolerance in the top-level trial. `make signoff NUM_CORES=10 RELEASE=1`
-(`signoff run --release`, run r12) ended in SIGNOFF PASS with 31 checks, the
-lock compared and nothing pending, and every project check passed. The
-views that chip integration takes are in `views/`, written by `make views`
-and held equal to the built ones by the sign-off run. What is closed and
-what is open is listed under "Closed and open" below.
+Release 1.2 is commit 68e26e4, built from a clean checkout in run r13.
+It places every port register beside its pin and spends 347 cells on hold
+repair, against 4,869 in release 1.1. `make signoff NUM_CORES=10 RELEASE=1`
+(`signoff run --release`) ended in SIGNOFF PASS with 31 checks, with the lock compared and nothing
+pending, and every project check passed. Release 1.1 (commit ab70487, run
+r12) and release 1.0 (commit 4df2a2b, run r11) stay buildable from their
+commits. The views that chip integration takes are in `views/`, written by
+`make views` and held equal to the built ones by the sign-off run. What is
+closed and what is open is listed under "Closed and open" below.
 
 ## Targets and results
 
@@ -27,39 +28,44 @@ each run in `runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | 7 cases, 12 bench runs | 12 of 12 pass on RTL, synthesized and final netlists | r01, r09 |
-| Convolution cycles, two lanes | at most 30,000 | 27,372 | r01, r09 |
+| Function, bit-exact against the model | 7 cases, 12 bench runs | 12 of 12 pass on RTL, synthesized and final netlists | r01, r13 |
+| Convolution cycles, two lanes | at most 30,000 | 27,372 | r01, r13 |
 | Grid load and unload | 1,024 beats each | 1,024 cycles each | r01 |
-| Line and branch coverage | 90% | 100%, 100% | r11 |
-| Mutants caught (all, control) | 85%, 70% | 97% (29 of 30), 95% (19 of 20) | r11 |
-| Standard cells | about 48,000 (ceiling 96,000) | 55,101 placed, 7,717 um2 | r09 |
-| Outline | 4:1 at 46% | 341.28 x 85.32 um (29,118 um2), 46.05% from synthesis, 50.9% routed | r09 |
-| Setup at SS, 941 ps, `func` and `shift` | 0 | +15.9 ps (`shift` +3,994 ps) | r09 |
-| Hold at FF and SS | 0 | +3.9 ps at FF, +11.4 ps at SS | r09 |
-| Slew, capacitance | Liberty limits (320 ps, 23.04 fF) | worst 275 ps, 18.4 fF; 0 pins over | r09 |
-| Clock slew, skew at port registers | 60 ps, 5% (47.05 ps) | 35.9 ps at TT, 33.1 ps | r09 |
-| SLVT share | at most 32% | 12.04% | r09 |
-| Register-file distance | at most 60 um | 41.6 um | r09 |
-| Register-file flops behind clock gates | at least 90% | 100% (2,048 of 2,048) | r09 |
-| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.85% VDD, 1.90% VSS | r09 |
-| Routing, DRC, LVS | no violation | 0, 0, pass | r09 |
-| Scan chains | 8, no clock mixing, flushed | 7 x 962 on `clk`, 135 on `axi_clk`, scan shift simulation passes | r09 |
-| Four-state reset simulation | no unknown control output | passes | r09 |
-| Power on the workload | (recorded) | 79.4 mW | r09 |
+| Line and branch coverage | 90% | 100%, 100% | r13 |
+| Mutants caught (all, control) | 85%, 70% | 97% (29 of 30), 95% (19 of 20) | r13 |
+| Standard cells | about 48,000 (ceiling 96,000) | 50,388 placed, 7,377 um2 | r13 |
+| Outline | 4:1 at 46% | 341.28 x 85.32 um (29,118 um2), 46.05% from synthesis, 49.6% routed | r13 |
+| Setup at SS, 941 ps, `func` and `shift` | 0 | +25.3 ps (`shift` +4,005 ps) | r13 |
+| Hold at FF and SS | 0 | +8.6 ps at FF, +32.4 ps at SS | r13 |
+| Slew, capacitance | Liberty limits (320 ps, 23.04 fF) | worst 254 ps, 16.9 fF; 0 pins over | r13 |
+| Clock slew, skew at port registers | 60 ps, 5% (47.05 ps) | 42.3 ps at TT, 17.0 ps | r13 |
+| SLVT share | at most 32% | 13.14% | r13 |
+| Register-file distance | at most 60 um | 40.2 um | r13 |
+| Register-file flops behind clock gates | at least 90% | 100% (2,048 of 2,048) | r13 |
+| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.36% VDD, 1.43% VSS | r13 |
+| Routing, DRC, LVS | no violation | 0, 0, pass | r13 |
+| Scan chains | 8, no clock mixing, flushed | 7 x 962 on `clk`, 135 on `axi_clk`, in clock-tree order, scan shift simulation passes | r13 |
+| Four-state reset simulation | no unknown control output | passes | r13 |
+| Power on the workload at TT | below 79.4 mW (r09) | 79.01 mW | r13 |
+| Hold buffers | at most 2,000, at most 300 ending only on scan inputs | 347, 30 | r13 |
+| Port registers | within 20 um of the pin, under 5 fF on each port net | worst 9.0 um, 0.82 fF | r13 |
+| Output transition at the model's first load, SS | at most 60 ps | 15 ps | r13 |
+| Timing models against the block | 5 ps | 4.8 ps | r13 |
 
 ## Closed and open
 
-The release run r11 (`runs/r11_release.rst`) built commit 4a04a8f from a
-clean clone to GDS and signed it off with `--release`. Its stage logs equal
-r09's, so every layout figure in the table above is r09's and r11's alike.
-Run r12 (`runs/r12_models.rst`) ran `make signoff NUM_CORES=10 RELEASE=1` of
-commit ab70487 on that build from a checkout beside the locked limits. The
-content stamps found every flow stage up to date, so it wrote the views
-again, ran `signoff run --release` (SIGNOFF PASS, 31 checks, `rebuilt` 16 of
-16) and every project check: the floorplan and scan rules, `make
-check-layout`, `make hold-buffers`, `make scan-sim`, `make reset-sim`, `make
-views` with its LEF check, and `make abstract-trial`, whose port slacks
-agree with the block's within 2.2 ps at every mode and corner.
+Run r13 (`runs/r13_release_1_2.rst`) built commit 0c8fa79 from a clean
+clone beside the locked limits to GDS and views. With the views committed,
+`make signoff-run RECORD=1` on that build ended in SIGNOFF PASS with 30
+checks and wrote `runs/signoff.csv`. `make signoff NUM_CORES=10 RELEASE=1`
+of commit 68e26e4 then ran on the same build, whose content stamps found
+every flow stage up to date. It wrote the views again, equal to the
+committed ones, and `signoff run --release` ended in SIGNOFF PASS with 31
+checks (`record` 16 of 16, `faults` 12 of 12). Every project check passed:
+the floorplan and scan rules, `make check-layout`, `make port-check`, `make
+hold-buffers`, `make scan-sim`, `make reset-sim`, `make views` with its LEF
+check, and `make abstract-trial`, whose port slacks agree with the block's
+within 4.8 ps at every mode and corner.
 
 Closed: specification, interface, design review, reference model, the full
 RTL and its testbench, coverage and mutants (in CI), constraints for both
@@ -74,15 +80,28 @@ The hand-off views of both modes at SS and FF are committed and checked: the
 LEF against the database and the pin file (`make views-lef-check`), the
 models by reading them back, and in an empty top (`make abstract-trial`)
 pin access on all 266 signal pins and the port slack of every model within
-2.2 ps of the block's own, against a tolerance of 5 ps (r12).
+4.8 ps of the block's own, against a tolerance of 5 ps (r13). Hold repair
+spends 347 cells (release 1.1: 4,869), 30 of them on scan inputs only, and
+every port register lies within 9.0 um of its pin with at most 0.82 fF on
+each port net (r13).
 
 Open:
 
-- Hold buffers are 4,869 of the 55,101 cells (76.8% of the cells added after
-  placement). By the kind of endpoint that each chain ends on: 2,923 only on
-  scan inputs, 159 only on SRAM pins, 148 only on flop D pins, 1,187 only on
-  other pins (many of them the scan-enable tree and SRAM inputs behind one
-  more cell) and 452 on more than one kind (`make hold-buffers`).
+- The `clk` pin has 12.6 fF in its models, against 2.9 fF in release 1.1,
+  because the first buffer of the clock tree now lies 96 um from the pin.
+  Its transition at SS through the BUFx4 driver is 60 ps. The trial's worst
+  differences, 4.7 to 4.8 ps at SS on the grid ports, are inside the 5 ps
+  tolerance with little to spare and are thought to come from this pin,
+  which was not traced (integration notes 3.1).
+- Scan chains 5 and 6 start and end on register-file flops behind the
+  register-file clock gates. In `shift` the timer passes no clock through a
+  gate whose test enable is held at 1, so `scan_in[5:6]` and `scan_out[5:6]`
+  have no timing check in `shift`, at the block or in the model. The scan
+  shift simulation flushes both chains.
+- The hold margin of 6 ps was set from the losses measured on the release
+  1.1 build; the release 1.2 build's losses were not measured.
+- Workload power is 79.01 mW, only 0.39 mW under release 1.1, because the
+  nine SRAMs take 53.95 mW and did not change.
 - Mutants 7 and 108 survive the sign-off mutants check, which runs only the
   top-level bench, since no port of the block shows them. Each fails a unit
   bench at its unit's ports (faults `mutant_7_load_open` and
@@ -99,13 +118,7 @@ Open:
 - The timing models hold no on-chip variation and leave out the paths
   between `clk` and `axi_clk` and the reset bounds (integration notes 2 and
   3.1). They assume the clock pin transition of the block's own constraints.
-  The trial's largest remaining difference, 2.2 ps at hold on
-  `grid_in_data[25]`, is at an input with 8.3 fF of pin capacitance, which
-  the trial drives as a lumped load; its cause was not traced further. No
-  chip has used the views yet.
-- Some grid-out port nets are long and resistive. `grid_out_exponent[4]`
-  leaves the block with a 244 ps transition into 5 fF at SS (integration
-  notes 3.1).
+  No chip has used the views yet.
 - The accuracy of the fixed-point arithmetic is listed in specification 2.6.
 - The first ECO routes the whole block again; only the local ECO after it
   keeps the wires of untouched nets. Its split of slow nets places the buffer
