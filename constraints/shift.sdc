@@ -13,8 +13,23 @@ create_clock -name axi_clk -period 10000 -waveform {0 5000} [get_ports axi_clk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds the scan enable high.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the scan enable of every scan flop high, on the flops' SE
+# pins rather than on scan_en. The kit's ICG model carries the rising CLK to
+# GCLK edge only on its unconditional arc, and OpenSTA disables that arc once
+# a case makes the conditional arc's condition (ENA + !ENA * SE) true, which
+# carries the falling edge alone. With scan_en held at 1, no register behind a
+# clock gate had a clock. The gates' SE pins stay on scan_en and are timed
+# from its input delay. Spare flops have SE tied low and stay out of the mode.
+set scan_flops {}
+foreach cell [get_cells * -filter "ref_name =~ SDFH*"] {
+  if {![string match "spare_*" [get_name $cell]]} {
+    lappend scan_flops $cell
+  }
+}
+if {[llength $scan_flops] == 0} {
+  error "shift.sdc: no scan flops in the netlist"
+}
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # ORFS reads a copy of this file from its results folder, where the shared
 # file is not found beside it.

@@ -42,3 +42,20 @@ port-check:
 	@mkdir -p $(dir $(PORTS_REPORT))
 	PORTS_SPEF=$(PORTS_SPEF) PORTS_REPORT=$(PORTS_REPORT) PORTS_FIGURES=$(basename $(PORTS_REPORT))_figures.txt \
 	  $(OPENROAD) -db $(PORTS_ODB) $(PME_ROOT)/scripts/check_ports.tcl
+
+CLOCKED_ODB ?= $(FLOW_DIR)/final.odb
+
+.PHONY: clocked-registers
+
+# Scan flops that a mode leaves without a clock, for both modes; the lists go
+# to clocked_func.txt and clocked_shift.txt.
+clocked-registers:
+	@test -f "$(CLOCKED_ODB)" || { echo "clocked-registers: $(CLOCKED_ODB) not found; run the flow or set CLOCKED_ODB"; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)
+	@status=0; for mode in func shift; do \
+	  CLOCKED_ODB=$(CLOCKED_ODB) CLOCKED_MODE=$$mode CLOCKED_REPORT=$(LAYOUT_DIR)/clocked_$$mode.txt \
+	    PME_ROOT=$(PME_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(OPENROAD) $(PME_ROOT)/scripts/clocked_registers.tcl > $(LAYOUT_DIR)/clocked_$$mode.log 2>&1; \
+	  result=$$?; grep -E '^(PASS|FAIL)' $(LAYOUT_DIR)/clocked_$$mode.log || tail -n 5 $(LAYOUT_DIR)/clocked_$$mode.log; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
