@@ -106,6 +106,24 @@ foreach inst [$block getInsts] {
 puts "Clock tree: $joined SRAM clock pins on buffers $sram_clock_levels levels above the register leaves"
 
 # ----------------------------------------------------------------------------
+# Clock root at the clk pin
+# ----------------------------------------------------------------------------
+
+# The tree builder placed its first clk buffer up to 96 um from the pin, so
+# the chip's clock driver saw that wire. A buffer beside the pin now drives
+# the tree.
+set units    [$block getDbUnitsPerMicron]
+set core     [$block getCoreArea]
+set clk_pin  [$block findBTerm clk]
+set pin_box  [$clk_pin getBBox]
+set root_x   [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 3 * $units), [$core xMax] - 3 * $units)}]
+set root_y   [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 3 * $units), [$core yMax] - 3 * $units)}]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [[$clk_pin getNet] getName] \
+  -location [list [expr {double($root_x) / $units}] [expr {double($root_y) / $units}]] \
+  -buffer_name clk_root_buffer -net_name clk_root
+puts [format "Clock tree: clk root buffer at (%.2f, %.2f)" [expr {double($root_x) / $units}] [expr {double($root_y) / $units}]]
+
+# ----------------------------------------------------------------------------
 # AXI clock balanced against the core clock
 # ----------------------------------------------------------------------------
 
@@ -118,7 +136,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 
-set units     [$block getDbUnitsPerMicron]
 set axi_pin   [$block findBTerm axi_clk]
 set pin_box   [$axi_pin getBBox]
 set chain_x   [expr {double([[$block getCoreArea] xMin]) / $units + 6.0}]
