@@ -44,6 +44,7 @@ PLACE_INPUTS     := $(PME_ROOT)/flow/global_place_pre.tcl \
                     $(PME_ROOT)/flow/synchronizers.tcl \
                     $(PME_ROOT)/flow/global_place_post.tcl \
                     $(PME_ROOT)/flow/checks.tcl \
+                    $(PME_ROOT)/flow/spares.tcl \
                     $(PME_ROOT)/flow/detail_place_post.tcl
 CTS_INPUTS       := $(PME_ROOT)/flow/config_cts.mk \
                     $(PME_ROOT)/flow/scan.tcl \

@@ -17,8 +17,10 @@ proc scan_iterm {inst pin} {
   return $iterm
 }
 
+# Spare flops have their inputs tied and join a chain only through an ECO.
 proc scan_is_flop {inst} {
-  return [string match "SDFH*" [[$inst getMaster] getName]]
+  return [expr {[string match "SDFH*" [[$inst getMaster] getName]] &&
+                ![string match "spare_*" [$inst getName]]}]
 }
 
 # ----------------------------------------------------------------------------

@@ -365,9 +365,16 @@ proc clock_port {inst} {
   return ""
 }
 
+# Spare flops stay out of the chains until an ECO connects them.
 set scan_flops [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+  if {![string match "SDFH*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match "spare_*" [$inst getName]]} {
+    incr spare_flops
+  } else {
     dict set scan_flops $inst 0
   }
 }
@@ -507,7 +514,7 @@ if {[dict size $scan_flops] == 0} {
     incr chain_failures
   }
   if {$chain_failures == 0} {
-    pass "$chain_count scan chains, one clock each, none ending on a synchronizer first stage ([join $lengths { }])"
+    pass "$chain_count scan chains, one clock each, none ending on a synchronizer first stage ([join $lengths { }]), $spare_flops spare flops outside them"
   }
 }
 
