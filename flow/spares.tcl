@@ -3,23 +3,24 @@
 # ============================================================================
 
 # Group contents by region
-set spare_base {
+# The flow sources this file inside a procedure, so its settings are global.
+set ::spare_base {
   INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
   NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
   AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L
   SDFHx1_ASAP7_75t_L
 }
-set spare_contents [dict create \
-  control  [concat $spare_base NAND3x1_ASAP7_75t_L NOR3x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L] \
-  crossbar [concat $spare_base AO22x1_ASAP7_75t_L INVx2_ASAP7_75t_L] \
-  lane     [concat $spare_base XNOR2x1_ASAP7_75t_L MAJx2_ASAP7_75t_L] \
-  unload   [concat $spare_base BUFx4_ASAP7_75t_L SDFHx1_ASAP7_75t_L]]
-set spare_tie_cell TIELOx1_ASAP7_75t_L
+set ::spare_contents [dict create \
+  control  [concat $::spare_base NAND3x1_ASAP7_75t_L NOR3x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L] \
+  crossbar [concat $::spare_base AO22x1_ASAP7_75t_L INVx2_ASAP7_75t_L] \
+  lane     [concat $::spare_base XNOR2x1_ASAP7_75t_L MAJx2_ASAP7_75t_L] \
+  unload   [concat $::spare_base BUFx4_ASAP7_75t_L SDFHx1_ASAP7_75t_L]]
+set ::spare_tie_cell TIELOx1_ASAP7_75t_L
 
 # Every placed cell must lie within spare_reach of a group centre, Manhattan.
 # Groups are laid out for 27 um, so that legalization may move them by 3 um.
-set spare_reach  30.0
-set spare_layout 27.0
+set ::spare_reach  30.0
+set ::spare_layout 27.0
 
 proc spare_is_cell {inst} {
   return [string match "spare_*" [$inst getName]]
