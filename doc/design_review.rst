@@ -160,6 +160,23 @@ runs are named by their plusargs (``test=NAME``) in ``tb/pme_tb.sv``.
        within 20 um, with under 5 fF on each port net (specification 11).
      - ``make port-check`` on the final database, and the fault
        ``port_register_far``
+   * - 16
+     - In ``shift`` no clock passed a clock gate, because the constraints
+       held ``scan_en`` at 1 and the timer then passes only the falling edge
+       through the ICG. 2,049 scan flops had no timing check in that mode, and
+       the scan ports of chains 5 and 6 had none at the block or in the model.
+     - Medium
+     - The ``shift`` constraints hold the scan flops' SE pins instead of the
+       port (specification 9.3).
+     - ``make clocked-registers`` in both modes, the fault
+       ``shift_case_on_port``, and the port checks of the top-level trial
+   * - 17
+     - The first buffer of the ``clk`` tree lay 96 um from the pin, so the
+       chip's clock driver saw 12.6 fF and a 60 ps rising transition at SS.
+     - Low
+     - A buffer beside the pin drives the tree (specification 10.4).
+     - The ``clk`` pin capacitance in every model and the trial's port
+       differences (integration notes 3.1 and 3.3)
 
 2 Checked and found sound
 =========================

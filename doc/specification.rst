@@ -617,6 +617,16 @@ chain ends on a synchronizer's first stage. The RTL declares the scan ports and 
 ``pme_clock_gate`` around the kit's ICG cell, with its test enable on
 ``scan_en``.
 
+The ``shift`` constraints hold the SE pin of every scan flip-flop at 1, not
+the ``scan_en`` port. The kit's ICG model carries the rising edge from CLK to
+GCLK only on its unconditional arc, and the timer disables that arc once a
+case makes the condition of the conditional arc (ENA + !ENA * SE) true, which
+leaves the falling edge alone. With the case on ``scan_en``, the 2,048
+register-file flip-flops and the other registers behind a gate had no clock in
+``shift``. The gates' SE pins stay on ``scan_en`` and are timed from its input
+delay. ``make clocked-registers`` counts the scan flip-flops without a timing
+check on SI in each mode, and the limit is none.
+
 10 Physical plan
 ================
 
@@ -689,6 +699,10 @@ this figure (doc/integration.rst).
 ---------------
 
 The tree is built by the flow's own script, with clock wires estimated on M5.
+Once it is built, a BUFx12f placed beside the ``clk`` pin drives it, so that
+the chip's clock driver sees the pin's short wire and one buffer input, at
+most 5 fF, with a rising transition of at most 25 ps at SS through the BUFx4
+of the constraints.
 The SRAM clock pins are taken off the tree before it is built. Each is then
 driven by a buffer of its own from the register tree, three levels above the
 leaf nearest to it, so that the SRAM clocks early enough to meet the 50 ps
@@ -702,6 +716,110 @@ the core tree.
 Cells are drawn from the LVT, RVT and SLVT libraries. At most 32% of the
 standard cells may be SLVT, counted by instance with taps, fillers and decaps
 left out. LVT is unrestricted.
+
+10.6 Spare cells
+----------------
+
+Groups of spare cells allow a late logic fix by a metal-only change (section
+10.7). The flow creates them after global placement. Each group holds one
+TIELOx1 that ties every input of the group, and every output is left open.
+The logic spares, the tie cells and the tie nets are dont_touch, so repair
+leaves them as created. The spare flip-flops carry no dont_touch, because the
+clock tree builder refuses a dont_touch flop, and stay off every clock tree
+with CLK tied low. They are outside the scan chains and have no clock in
+either mode.
+
+A late fix is most likely where the control decodes and sequences, where
+the bank scheduler and crossbar select, where the lanes round, and on the
+unload path to grid-out, so each group adds cells for the region that it
+serves to a common base. The base is listed below. The x1 and x2 drives
+carry a net across the group's reach (30 um of wire, about 6 fF, and a few
+pins) well inside the 320 ps slew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - INVx2, BUFx4
+     - 2, 1
+     - inversion, a long or loaded net
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - gating and decode
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1, 1, 1
+     - enables and, with an inverter, a 2:1 multiplexer
+   * - XOR2x1
+     - 1
+     - parity, comparison, rounding
+   * - SDFHx1
+     - 1
+     - a register, which a scan flop keeps testable, since metal alone can
+       join it to a chain (SI and SE)
+   * - TIELOx1
+     - 1
+     - ties every input of the group
+
+Each group takes the additions of the region in which its centre lies, as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Region
+     - Added
+   * - ``control``
+     - within 45 um of the west core edge (control port, sequencer)
+     - NAND3x1, NOR3x1, SDFHx1
+   * - ``unload``
+     - within 15 um of the south core edge, over the span of the grid-out pins
+     - BUFx4, SDFHx1
+   * - ``lane``
+     - the centre between the two SRAM rows (lanes, register file)
+     - XNOR2x1, MAJx2
+   * - ``crossbar``
+     - everything else (bank scheduler, crossbar, bank registers)
+     - AO22x1, INVx2
+
+Every placed standard cell must lie within 30 um, Manhattan, of the centre of
+a complete group, and the spares may take at most 1% of the standard-cell
+area. The groups are laid out for 27 um, so that legalization can move them by
+3 um. Their centres lie in five rows, one 1 um inside the south core edge, one
+halfway to the SRAMs, one 1 um under the SRAMs, one at the SRAMs' mid-height
+and one 1 um inside the north core edge. Along each row the centres step
+through the stretches free of macros, by twice the difference between 54 um
+and the largest row spacing (64 um here), staggered by half a step from the
+row below, with a group at any stretch end that no step reaches. Each 8 um
+channel between two SRAMs takes one group, at mid-height. A cell still beyond
+27 um gets a group of its own. ``make spare-check`` counts the groups, their
+contents, their tied inputs and open outputs, and their reach on the final
+database, against the list that the flow writes.
+
+10.7 Metal-only changes
+-----------------------
+
+A metal-only change keeps every base layer and every cell where it is. On this
+block it may change the signal wiring on M2 to M7 and the vias V1 to V6. The
+cell layouts, M1 apart from pin access, the rails on M1 and M2 and the grid on
+M5 to M9 stay as they are.
+
+1. The fix is mapped to spare cells within 30 um of the nets that it changes.
+   The spares' inputs are disconnected from their tie net, and their pins are
+   connected to the fix's nets in the routed database (``dbITerm`` connect and
+   disconnect). No cell is added, moved, resized or removed. A spare flip-flop
+   takes CLK from the nearest leaf net of its clock and keeps SE and SI tied,
+   unless the fix also joins it to a chain.
+2. Global routing is opened with ``global_route -start_incremental``, the
+   wires of every changed net, tie nets included, are destroyed
+   (``odb::dbWire_destroy``), and ``global_route -end_incremental`` routes
+   them. ``detailed_route`` then routes the changed nets and keeps the rest,
+   although the router can move a neighbour's wire on the same layers.
+3. The result is written as a new flow variant and takes the full sign-off
+   run, with the netlist and the function checks of the fix, and the base
+   layers compared with the released GDS.
 
 11 Timing budgets
 =================

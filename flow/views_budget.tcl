@@ -103,6 +103,12 @@ while {[gets $input line] >= 0} {
   if {[string match "set_timing_derate*" $line]} {
     continue
   }
+
+  # The shift mode holds the scan flops' SE pins, which lie inside the model
+  # and were held while it was written.
+  if {[regexp {^set_case_analysis \S+ \[get_pins } $line]} {
+    continue
+  }
   if {[regexp {^(set_(?:input|output)_delay) ([-0-9.]+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
          $line -> command delay middle pin rest]} {
     set side [expr {[string match "* -max *" " $middle "] ? "max" : "min"}]

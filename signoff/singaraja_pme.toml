@@ -115,6 +115,13 @@ needs   = ["build/flow/final.odb", "build/flow/results/asap7/singaraja_pme/base/
 command = "make port-check"
 says    = "grid_out_data[34] port register over 20.0 um from its pin"
 
+[[fault]]
+name    = "shift_case_on_port"
+build   = "python3 tests/faults/shift_case_on_port.py"
+needs   = ["build/flow/final.odb"]
+command = "make clocked-registers"
+says    = "without a clock"
+
 # Faults of the gate-level scan and reset simulations
 
 [[fault]]
