@@ -41,7 +41,7 @@ placed-reset-sim: $(FLOW_DIR)/placed.odb
 # failure fails the target. The views come first, because sign-off holds the
 # committed ones equal to them.
 signoff: $(FLOW_DIR)/final.gds
-	$(MAKE) -k --no-print-directory views signoff-run check check-layout port-check hold-buffers clocked-registers scan-sim reset-sim \
+	$(MAKE) -k --no-print-directory views signoff-run check check-layout port-check spare-check hold-buffers clocked-registers scan-sim reset-sim \
 	  abstract-trial
 
 # RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 holds

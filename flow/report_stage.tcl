@@ -29,13 +29,22 @@ set units [$block getDbUnitsPerMicron]
 # Cells and threshold voltages
 # ----------------------------------------------------------------------------
 
+# Spare cells (named spare_) are counted apart, because they are no part of
+# the function until an ECO connects them.
 set counts [dict create L 0 R 0 SL 0]
 set cells  0
 set area   0.0
 set hold_buffers 0
+set spare_cells  0
+set spare_area   0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} {
+    continue
+  }
+  if {[string match "spare_*" [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
     continue
   }
   incr cells
@@ -47,7 +56,9 @@ foreach inst [$block getInsts] {
     incr hold_buffers
   }
 }
-puts [format "Cells: %d standard cells, %.1f um2, %d hold buffers" $cells $area $hold_buffers]
+puts [format "Cells: %d standard cells, %.1f um2, %d hold buffers, spare cells left out" $cells $area $hold_buffers]
+puts [format "Cells: %d spare cells without their tie cells, %.1f um2, so %d standard cells and %.1f um2 with them" \
+        $spare_cells $spare_area [expr {$cells + $spare_cells}] [expr {$area + $spare_area}]]
 foreach vt {L R SL} {
   puts [format "Cells: %-2s %6d cells (%.1f%%)" $vt [dict get $counts $vt] \
           [expr {100.0 * [dict get $counts $vt] / $cells}]]

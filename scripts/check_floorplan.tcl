@@ -32,6 +32,7 @@ set core  [$block getCoreArea]
 set placed 0
 set unplaced 0
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -40,7 +41,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  set cell_area [expr {$cell_area + $area}]
+  if {[string match "spare_*" [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
   if {[$inst isPlaced]} {
     incr placed
   } else {
@@ -83,8 +88,9 @@ if {$synth_cells eq "NULL" || $synth_macros eq "NULL"} {
     pass [format "outline gives %.2f%% utilization from synthesis" [expr {100 * $start}]]
   }
 }
-puts [format "info  placed utilization %.2f%% (%.0f um2 cells, %.0f um2 macros, %.0f um2 core)" \
-        [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+puts [format "info  placed utilization %.2f%% without spare cells, %.2f%% with them (%.0f um2 cells, %.0f um2 spare cells, %.0f um2 macros, %.0f um2 core)" \
+        [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_area}] \
+        $cell_area $spare_area $macro_area $core_area]
 
 # ----------------------------------------------------------------------------
 # SRAMs

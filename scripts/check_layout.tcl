@@ -131,26 +131,34 @@ if {$regfile_flops == 0} {
 # ----------------------------------------------------------------------------
 
 # Taps, fillers, decaps and end caps carry no logic and are left out of the
-# share and of the first utilization figure.
+# share and of the utilization figures without physical-only cells. Spare
+# cells (named spare_) are counted apart, because they are no part of the
+# function until an ECO connects them.
 set cells 0
 set slvt_cells 0
 set cell_area 0.0
+set spare_cells 0
+set spare_slvt_cells 0
+set spare_area 0.0
 set physical_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type   [$master getType]
   set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set slvt   [string match "*_ASAP7_75t_SL" [$master getName]]
   if {$type eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {$type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match "ENDCAP*" $type]} {
     set physical_area [expr {$physical_area + $area}]
+  } elseif {[string match "spare_*" [$inst getName]]} {
+    incr spare_cells
+    incr spare_slvt_cells $slvt
+    set spare_area [expr {$spare_area + $area}]
   } else {
     incr cells
+    incr slvt_cells $slvt
     set cell_area [expr {$cell_area + $area}]
-    if {[string match "*_ASAP7_75t_SL" [$master getName]]} {
-      incr slvt_cells
-    }
   }
 }
 
@@ -158,16 +166,21 @@ if {$cells == 0} {
   fail "no standard cells found; the SLVT share cannot be checked"
 } else {
   set share [expr {double($slvt_cells) / $cells}]
-  set message [format "SLVT %.2f%% (%d of %d standard cells, taps, fillers, decaps and macros left out)" \
-                 [expr {100 * $share}] $slvt_cells $cells]
+  set share_with_spares [expr {double($slvt_cells + $spare_slvt_cells) / ($cells + $spare_cells)}]
+  set message [format "SLVT %.2f%% (%d of %d standard cells, taps, fillers, decaps, macros and %d spare cells left out)" \
+                 [expr {100 * $share}] $slvt_cells $cells $spare_cells]
   if {$share > $slvt_maximum} {
     fail [format "%s, over %.0f%%" $message [expr {100 * $slvt_maximum}]]
   } else {
     pass [format "%s, at most %.0f%%" $message [expr {100 * $slvt_maximum}]]
   }
+  puts [format "info  SLVT %.2f%% with the spare cells (%d of %d)" [expr {100 * $share_with_spares}] \
+          [expr {$slvt_cells + $spare_slvt_cells}] [expr {$cells + $spare_cells}]]
   dict set figures standard_cells $cells
+  dict set figures spare_cells $spare_cells
   dict set figures slvt_cells $slvt_cells
   dict set figures slvt_percent [format %.2f [expr {100 * $share}]]
+  dict set figures slvt_percent_with_spares [format %.2f [expr {100 * $share_with_spares}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -178,17 +191,20 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 if {$core_area <= 0} {
   fail "core area is zero; utilization cannot be computed"
 } else {
-  set logic [expr {($cell_area + $macro_area) / $core_area}]
-  set total [expr {($cell_area + $physical_area + $macro_area) / $core_area}]
-  puts [format "info  areas: standard cells %.1f um2, physical-only cells %.1f um2, macros %.1f um2, core %.1f um2" \
-          $cell_area $physical_area $macro_area $core_area]
-  puts [format "info  utilization %.2f%% without physical-only cells, %.2f%% with them" \
-          [expr {100 * $logic}] [expr {100 * $total}]]
+  set logic       [expr {($cell_area + $macro_area) / $core_area}]
+  set with_spares [expr {($cell_area + $spare_area + $macro_area) / $core_area}]
+  set total       [expr {($cell_area + $spare_area + $physical_area + $macro_area) / $core_area}]
+  puts [format "info  areas: standard cells %.1f um2, spare cells %.1f um2, physical-only cells %.1f um2, macros %.1f um2, core %.1f um2" \
+          $cell_area $spare_area $physical_area $macro_area $core_area]
+  puts [format "info  utilization %.2f%% without spare and physical-only cells, %.2f%% with spare cells, %.2f%% with both" \
+          [expr {100 * $logic}] [expr {100 * $with_spares}] [expr {100 * $total}]]
   dict set figures cell_area_um2 [format %.1f $cell_area]
+  dict set figures spare_area_um2 [format %.1f $spare_area]
   dict set figures physical_area_um2 [format %.1f $physical_area]
   dict set figures macro_area_um2 [format %.1f $macro_area]
   dict set figures core_area_um2 [format %.1f $core_area]
   dict set figures utilization_percent [format %.2f [expr {100 * $logic}]]
+  dict set figures utilization_spares_percent [format %.2f [expr {100 * $with_spares}]]
   dict set figures utilization_physical_percent [format %.2f [expr {100 * $total}]]
 }
 

@@ -166,19 +166,26 @@ dict set endpoint_count mixed [dict size $mixed_endpoints]
 # ----------------------------------------------------------------------------
 
 # Macros, taps, fillers, decaps and end caps are left out, as in the layout
-# check's SLVT share.
+# check's SLVT share. Spare cells (named spare_) are counted apart, so that
+# the count after placement holds only what the flow added.
 proc standard_cells {block} {
-  set count 0
+  set count  0
+  set spares 0
   foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
-    if {$type ni {BLOCK CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} && ![string match "ENDCAP*" $type]} {
+    if {$type in {BLOCK CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match "ENDCAP*" $type]} {
+      continue
+    }
+    if {[string match "spare_*" [$inst getName]]} {
+      incr spares
+    } else {
       incr count
     }
   }
-  return $count
+  return [list $count $spares]
 }
 
-set cells        [standard_cells $block]
+lassign [standard_cells $block] cells spare_cells
 set hold_count   [dict size $hold_buffers]
 set placed_cells ""
 if {[info exists env(HOLD_PLACED_ODB)]} {
@@ -194,7 +201,7 @@ if {[info exists env(HOLD_PLACED_ODB)]} {
   if {$placed_chip eq "NULL" || [$placed_chip getBlock] eq "NULL"} {
     stop "placed database $placed_path holds no block"
   }
-  set placed_cells [standard_cells [$placed_chip getBlock]]
+  lassign [standard_cells [$placed_chip getBlock]] placed_cells placed_spares
 }
 
 # ----------------------------------------------------------------------------
@@ -226,17 +233,17 @@ foreach {pin count} [lrange $ranked 0 9] {
 }
 lappend lines "Most common other endpoints by cell pin are [join $most {, }]."
 
-lappend lines [format "Standard cells %d, of which hold buffers %d (%.2f%%)." \
-                 $cells $hold_count [expr {100.0 * $hold_count / $cells}]]
+lappend lines [format "Standard cells %d without the %d spare cells (%d with them), of which hold buffers %d (%.2f%%)." \
+                 $cells $spare_cells [expr {$cells + $spare_cells}] $hold_count [expr {100.0 * $hold_count / $cells}]]
 if {$placed_cells eq ""} {
   lappend lines "Cells added after placement are not counted, because HOLD_PLACED_ODB is not set."
 } else {
   set added [expr {$cells - $placed_cells}]
   if {$added > 0} {
-    lappend lines [format "Placed database %d standard cells, so %d added after placement. Hold buffers are %.1f%% of them." \
-                     $placed_cells $added [expr {100.0 * $hold_count / $added}]]
+    lappend lines [format "Placed database %d standard cells without its %d spare cells, so %d added after placement. Hold buffers are %.1f%% of them." \
+                     $placed_cells $placed_spares $added [expr {100.0 * $hold_count / $added}]]
   } else {
-    lappend lines "Placed database $placed_cells standard cells, so none added after placement."
+    lappend lines "Placed database $placed_cells standard cells without its $placed_spares spare cells, so none added after placement."
   }
 }
 

@@ -115,6 +115,20 @@ needs   = ["build/flow/final.odb", "build/flow/results/asap7/singaraja_pme/base/
 command = "make port-check"
 says    = "grid_out_data[34] port register over 20.0 um from its pin"
 
+[[fault]]
+name    = "spare_input_open"
+build   = "openroad -no_splash -exit tests/faults/open_spare_input.tcl"
+needs   = ["build/flow/final.odb", "build/flow/reports/asap7/singaraja_pme/base/spares.txt"]
+command = "make spare-check"
+says    = "spare input pins off their group's tie net"
+
+[[fault]]
+name    = "spare_group_missing"
+build   = "openroad -no_splash -exit tests/faults/remove_spare_group.tcl"
+needs   = ["build/flow/final.odb", "build/flow/reports/asap7/singaraja_pme/base/spares.txt"]
+command = "make spare-check"
+says    = "listed groups missing from the database"
+
 # Faults of the gate-level scan and reset simulations
 
 [[fault]]

@@ -12,11 +12,14 @@ read_db $odb_file
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# Spare cells are left alone, because the database refuses to change the
+# master of a dont_touch cell and the share leaves them out.
 set swapped 0
 set index 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[[$inst getMaster] getType] ne "CORE" || ![regexp {^(.*_ASAP7_75t_)[LR]$} $name -> stem]} {
+  if {[[$inst getMaster] getType] ne "CORE" || ![regexp {^(.*_ASAP7_75t_)[LR]$} $name -> stem] ||
+      [string match "spare_*" [$inst getName]]} {
     continue
   }
   if {[incr index] % 2 == 0} {

@@ -76,7 +76,12 @@ def main():
         sys.exit("usage: scan_chains.py NETLIST CHAIN_FILE")
     cells, assigns = read_netlist(sys.argv[1])
 
-    flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    # Spare flops have their inputs tied and their output open until an ECO
+    # connects them, so they are on no chain.
+    spares = {name for name, (master, _) in cells.items()
+              if SCAN_FLOP.match(master) and name.startswith("spare_")}
+    flops = {name for name, (master, _) in cells.items()
+             if SCAN_FLOP.match(master) and name not in spares}
     others = sorted(name for name, (master, _) in cells.items()
                     if OTHER_FLOP.match(master) and name not in flops)
     if not flops:
@@ -151,7 +156,7 @@ def main():
     if chained != flops:
         missing = sorted(flops - chained)
         fail(f"{len(missing)} scan flops are on no chain, first {missing[0]}")
-    print(f"scan_chains: {len(flops)} scan flops in {CHAINS} chains")
+    print(f"scan_chains: {len(flops)} scan flops in {CHAINS} chains, {len(spares)} spare flops left out")
 
     with open(sys.argv[2], "w") as file:
         file.writelines(lines)
