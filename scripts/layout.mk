@@ -42,3 +42,98 @@ port-check:
 	@mkdir -p $(dir $(PORTS_REPORT))
 	PORTS_SPEF=$(PORTS_SPEF) PORTS_REPORT=$(PORTS_REPORT) PORTS_FIGURES=$(basename $(PORTS_REPORT))_figures.txt \
 	  $(OPENROAD) -db $(PORTS_ODB) $(PME_ROOT)/scripts/check_ports.tcl
+
+# Hold slack lost per endpoint from the clock tree stage and from global
+# routing to sign-off-like timing of the final database: the CTS and GRT
+# databases with the flow's SDC and its estimates (placement, global routing),
+# the final one with each corner's extracted SPEF and func.sdc and shift.sdc,
+# the worse mode per endpoint, at FF and SS. One openroad session per database,
+# corner and SDC (scripts/hold_loss.tcl), HOLD_LOSS_JOBS at a time on one
+# thread each, then scripts/hold_loss.py compares them. It fails when an
+# endpoint lost more than the margin and has negative sign-off slack. As for
+# check-layout, no database or SPEF is a prerequisite. The signoff tool's
+# per-corner SPEFs are used where they exist, else the flow's 6_final.spef.
+# The TSVs and logs go to HOLD_LOSS_DIR, the report to HOLD_LOSS_REPORT.
+#
+# The ECO stage repairs hold to 10 ps with extracted parasitics, so an
+# endpoint that lost more than that took a buffer and left the strict group:
+# on the final database the strict losses of the repaired endpoints are
+# bounded by about margin + band - 10 ps. The loss before that repair is
+# measured against the routed block and the ECO's first extraction:
+#   make hold-loss HOLD_LOSS_FINAL_ODB=$(FLOW_DIR)/routed.odb \
+#     HOLD_LOSS_SPEF_FF=$(RESULTS)/5_4_eco_before.spef \
+#     HOLD_LOSS_SPEF_SS=$(RESULTS)/5_4_eco_before.spef LAYOUT_DIR=...
+HOLD_LOSS_CTS_ODB    ?= $(FLOW_DIR)/cts.odb
+HOLD_LOSS_GRT_ODB    ?= $(FLOW_DIR)/grt.odb
+HOLD_LOSS_FINAL_ODB  ?= $(FLOW_DIR)/final.odb
+HOLD_LOSS_STAGE_SDC  ?= $(PME_ROOT)/constraints/flow.sdc
+HOLD_LOSS_FUNC_SDC   ?= $(PME_ROOT)/constraints/func.sdc
+HOLD_LOSS_SHIFT_SDC  ?= $(PME_ROOT)/constraints/shift.sdc
+HOLD_LOSS_SPEF_DIR   ?= $(abspath $(BUILD))/signoff/singaraja_pme/parasitics
+HOLD_LOSS_SPEF_FF    ?= $(or $(wildcard $(HOLD_LOSS_SPEF_DIR)/FF.spef),$(RESULTS)/6_final.spef)
+HOLD_LOSS_SPEF_SS    ?= $(or $(wildcard $(HOLD_LOSS_SPEF_DIR)/SS.spef),$(RESULTS)/6_final.spef)
+HOLD_LOSS_MARGIN     ?= $(shell sed -n 's/^export  *HOLD_SLACK_MARGIN *= *//p' $(PME_ROOT)/flow/config_cts.mk)
+HOLD_LOSS_BAND       ?= 10
+HOLD_LOSS_DIR        ?= $(LAYOUT_DIR)/hold_loss
+HOLD_LOSS_REPORT     ?= $(LAYOUT_DIR)/hold_loss.txt
+HOLD_LOSS_CORNERS    ?= ff ss
+HOLD_LOSS_JOBS       ?= 4
+HOLD_LOSS_THREADS    ?= 1
+
+hold_loss_upper = $(shell echo $(1) | tr a-z A-Z)
+
+HOLD_LOSS_INPUTS = $(HOLD_LOSS_CTS_ODB) $(HOLD_LOSS_GRT_ODB) $(HOLD_LOSS_FINAL_ODB) \
+                   $(HOLD_LOSS_STAGE_SDC) $(HOLD_LOSS_FUNC_SDC) $(HOLD_LOSS_SHIFT_SDC) \
+                   $(foreach corner,$(HOLD_LOSS_CORNERS),$(HOLD_LOSS_SPEF_$(call hold_loss_upper,$(corner))))
+
+# hold_loss_run,NAME,SETTINGS: one session, logged in HOLD_LOSS_DIR/logs
+hold_loss_run = @start=$$(date +%s); \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PME_ROOT=$(PME_ROOT) $(2) \
+    openroad -no_splash -exit -threads $(HOLD_LOSS_THREADS) $(PME_ROOT)/scripts/hold_loss.tcl \
+    > $(HOLD_LOSS_DIR)/logs/$(1).log 2>&1 \
+  || { tail -n 20 $(HOLD_LOSS_DIR)/logs/$(1).log; echo "hold-loss: session $(1) failed"; exit 1; }; \
+  echo "hold-loss: $(1) $$(( $$(date +%s) - start )) s"
+
+hold_loss_dump = HOLD_LOSS_MODE=dump HOLD_LOSS_ODB=$(1) HOLD_LOSS_CORNER=$(2) HOLD_LOSS_SDC=$(3) \
+                 HOLD_LOSS_PARASITICS=$(4) HOLD_LOSS_SPEF=$(5) HOLD_LOSS_TSV=$(HOLD_LOSS_DIR)/$(6).tsv
+
+# The sign-off sessions, the longest, come first.
+HOLD_LOSS_SESSIONS = $(foreach mode,func shift,$(foreach corner,$(HOLD_LOSS_CORNERS),hold-loss-final-$(mode)-$(corner))) \
+                     hold-loss-cone \
+                     $(foreach stage,cts grt,$(foreach corner,$(HOLD_LOSS_CORNERS),hold-loss-$(stage)-$(corner)))
+
+.PHONY: hold-loss hold-loss-sessions $(HOLD_LOSS_SESSIONS)
+
+define hold_loss_signoff
+hold-loss-final-$(1)-$(2):
+	$$(call hold_loss_run,final_$(1)_$(2),$$(call hold_loss_dump,$$(HOLD_LOSS_FINAL_ODB),$(2),$$(HOLD_LOSS_$(3)_SDC),spef,$$(HOLD_LOSS_SPEF_$(4)),final_$(1)_$(2)))
+endef
+$(foreach mode,func shift,$(foreach corner,$(HOLD_LOSS_CORNERS),$(eval $(call hold_loss_signoff,$(mode),$(corner),$(call hold_loss_upper,$(mode)),$(call hold_loss_upper,$(corner))))))
+
+define hold_loss_stage
+hold-loss-$(1)-$(2):
+	$$(call hold_loss_run,$(1)_$(2),$$(call hold_loss_dump,$$(HOLD_LOSS_$(3)_ODB),$(2),$$(HOLD_LOSS_STAGE_SDC),$(4),,$(1)_$(2)))
+endef
+$(foreach corner,$(HOLD_LOSS_CORNERS),$(eval $(call hold_loss_stage,cts,$(corner),CTS,placement)))
+$(foreach corner,$(HOLD_LOSS_CORNERS),$(eval $(call hold_loss_stage,grt,$(corner),GRT,global_routing)))
+
+hold-loss-cone:
+	$(call hold_loss_run,cone,HOLD_LOSS_MODE=cone HOLD_LOSS_ODB=$(HOLD_LOSS_FINAL_ODB) \
+	  HOLD_LOSS_BASES="cts $(HOLD_LOSS_CTS_ODB) grt $(HOLD_LOSS_GRT_ODB)" HOLD_LOSS_OUT=$(HOLD_LOSS_DIR))
+
+hold-loss-sessions: $(HOLD_LOSS_SESSIONS)
+
+hold-loss:
+	@for file in $(HOLD_LOSS_INPUTS); do \
+	  test -f "$$file" || { echo "hold-loss: $$file not found; run the flow and sign-off, or set the HOLD_LOSS_ variables"; exit 1; }; \
+	done
+	@test -n "$(HOLD_LOSS_MARGIN)" || { echo "hold-loss: no HOLD_SLACK_MARGIN in flow/config_cts.mk; set HOLD_LOSS_MARGIN"; exit 1; }
+	@mkdir -p $(HOLD_LOSS_DIR)/logs $(dir $(HOLD_LOSS_REPORT))
+	@rm -f $(HOLD_LOSS_DIR)/*.tsv $(HOLD_LOSS_DIR)/cone_*.txt $(HOLD_LOSS_DIR)/changes_*
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j $(HOLD_LOSS_JOBS) hold-loss-sessions || exit 1; \
+	  echo "hold-loss: sessions $$(( $$(date +%s) - start )) s"
+	python3 $(PME_ROOT)/scripts/hold_loss.py --dir $(HOLD_LOSS_DIR) --margin $(HOLD_LOSS_MARGIN) \
+	  --band $(HOLD_LOSS_BAND) --corners $(HOLD_LOSS_CORNERS) \
+	  --spef $(foreach corner,$(HOLD_LOSS_CORNERS),$(corner)=$(HOLD_LOSS_SPEF_$(call hold_loss_upper,$(corner)))) \
+	  --final-odb $(HOLD_LOSS_FINAL_ODB) --report $(HOLD_LOSS_REPORT)
