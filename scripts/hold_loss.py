@@ -2,24 +2,15 @@
 # ============================================================================
 # hold_loss.py  Hold slack lost per endpoint from a flow stage to sign-off
 # ============================================================================
-"""Compares the per-endpoint hold slack of flow stages with sign-off-like
-timing of the final database, as written by scripts/hold_loss.tcl.
-
-For each stage and corner, an endpoint's loss is its slack at the stage less
-its sign-off slack, the worse of the sign-off modes. An endpoint is strict
-when no cell was added or resized after the stage in its fan-in cone or on
-the nets of that cone (cone_<stage>.txt lists the others), so its loss is the
-estimate's error and not a later repair. The endpoints that the stage repaired
-to the margin are those with stage slack below margin + band.
-
-An endpoint fails when its loss exceeds the margin and its sign-off slack is
-negative: the margin did not cover it. Any such endpoint makes the exit
-status 1; a missing input makes it 2.
+"""An endpoint's loss is its hold slack at the stage less its sign-off slack,
+the worse of the two modes. It is strict when no cell was added or resized
+after the stage in its fan-in cone or on the cone's nets. It fails when the
+loss exceeds the margin and the sign-off slack is negative (exit 1; a missing
+input exits 2).
 
 Run as: hold_loss.py --dir DIR --margin 6 [--band 10] [--report FILE]
           [--stages cts grt] [--corners ff ss] [--modes func shift]
           [--spef ff=FILE ss=FILE] [--final-odb FILE]
-Only the standard library is used.
 """
 
 import argparse

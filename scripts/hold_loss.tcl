@@ -2,12 +2,6 @@
 # hold_loss.tcl  Per-endpoint hold slack of one database, for make hold-loss
 # ============================================================================
 
-# One session times one database at one corner with one SDC and writes the
-# hold slack of every endpoint to a TSV; make hold-loss runs one session per
-# database, corner and SDC, and scripts/hold_loss.py compares them. Another
-# session (HOLD_LOSS_MODE=cone) lists the endpoints whose fan-in cone a later
-# stage changed.
-#
 # Run as (dump):
 #   HOLD_LOSS_MODE=dump HOLD_LOSS_ODB=cts.odb HOLD_LOSS_CORNER=ff|ss
 #   HOLD_LOSS_SDC=flow.sdc HOLD_LOSS_PARASITICS=placement|global_routing|spef
