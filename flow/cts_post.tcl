@@ -118,6 +118,7 @@ set clk_pin  [$block findBTerm clk]
 set pin_box  [$clk_pin getBBox]
 set root_x   [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 3 * $units), [$core xMax] - 3 * $units)}]
 set root_y   [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 3 * $units), [$core yMax] - 3 * $units)}]
+estimate_parasitics -placement
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [[$clk_pin getNet] getName] \
   -location [list [expr {double($root_x) / $units}] [expr {double($root_y) / $units}]] \
   -buffer_name clk_root_buffer -net_name clk_root
