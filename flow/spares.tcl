@@ -193,14 +193,9 @@ proc spare_create_group {index kind x y} {
         $iterm connect $tie_net
       }
     }
-    if {![$master isSequential]} {
-      $inst setDoNotTouch 1
-    }
     lappend cells $inst
     incr position
   }
-  $tie setDoNotTouch 1
-  $tie_net setDoNotTouch 1
 
   # Two rows centred on the group position, legalized by detailed placement
   set row_height [[$tie getMaster] getHeight]
@@ -283,10 +278,27 @@ proc spare_create_groups {report_file} {
     incr cells $count
     incr index
   }
+  # Supplies are connected ahead of dont_touch, which later connections skip.
+  # The clock tree builder refuses a dont_touch flop, so flops stay free.
+  global_connect
   foreach inst [$block getInsts] {
-    if {[spare_is_cell $inst]} {
-      set master [$inst getMaster]
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {![spare_is_cell $inst]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "[$inst getName] has its supply pin [[$iterm getMTerm] getName] on no net"
+      }
+    }
+    if {![$master isSequential]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match "spare_*_tie_low" [$net getName]]} {
+      $net setDoNotTouch 1
     }
   }
   puts $report [format "%d groups, %d cells, %.2f um2 (%d added for reach)" $index $cells $area $added]

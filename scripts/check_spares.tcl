@@ -311,6 +311,31 @@ dict for {group entry} $groups {
   }
 }
 
+# Supply pins of every spare and tie cell
+set unpowered {}
+dict for {group entry} $groups {
+  set members [dict values [dict get $entry cells]]
+  if {[dict get $entry tie] ne ""} {
+    lappend members [dict get $entry tie]
+  }
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+fail_list "spare supply pins on no net of their kind" $unpowered
+if {[dict size $groups] > 0 && [llength $unpowered] == 0} {
+  pass "every spare and tie cell on VDD and VSS"
+}
+
 fail_list "tie nets missing" $missing_nets
 fail_list "tie nets not driven by their group's tie cell alone" $bad_drivers
 fail_list "tie nets that reach a pin outside their group" $foreign_load
