@@ -35,9 +35,28 @@ read_spef -corner slow $::env(RESULTS_DIR)/$::env(PME_ECO_IN).spef
 read_spef -corner fast $::env(RESULTS_DIR)/$::env(PME_ECO_IN).spef
 report_eco_figures
 
+# Clock pins over the clock slew limit, by net
+# The limit is 60 ps at TT. On these wire-bound leaf nets the slow corner's
+# slew stays within 5% of it, so 55 ps at SS keeps a margin.
+set clock_slew_limit_ps 55.0
+
+proc slow_clock_pins {limit} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $limit} {
+      dict lappend nets [get_nets -of_objects $pin] $pin
+    }
+  }
+  return $nets
+}
+
 proc violations {} {
   list slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
+    clock_slew [llength [concat {*}[dict values [slow_clock_pins $::clock_slew_limit_ps]]]] \
     setup [sta::endpoint_violation_count max] \
     hold [sta::endpoint_violation_count min]
 }
@@ -120,6 +139,34 @@ proc split_slow_nets {share} {
   return $count
 }
 
+# The tree is built on estimated wires. In the first build with spare cells
+# the route of one register-file leaf net took its two far flops to 72 ps at
+# TT, where the tree's estimate had given 36 ps at SS. Such pins go behind a
+# buffer of their own at their centroid, on the same leaf.
+proc split_slow_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {net pins} [slow_clock_pins $limit] {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set n [llength $pins]
+    set x [expr {$x / $n / $dbu}]
+    set y [expr {$y / $n / $dbu}]
+    incr count
+    insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name eco_clock_split_$count -net_name eco_clock_split_net_$count
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    puts [format "ECO_LOCAL clock split: %s, %d loads behind BUFx4 at (%.1f, %.1f)" [get_full_name $net] $n $x $y]
+  }
+  return $count
+}
+
 # The repair and the route of the changed nets.
 proc repair_and_route {block} {
   # The incremental global route below needs a global route of this session.
@@ -136,6 +183,7 @@ proc repair_and_route {block} {
   # New nets have no parasitics until they are routed (EST-0027), so a buffer
   # that the repair adds is judged without its wire: in the first trial its
   # net came out at 342 ps. The next round repairs it with its route.
+  split_slow_clock_nets $::clock_slew_limit_ps
   split_slow_nets 0.85
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 10
