@@ -95,8 +95,11 @@ parasitics and the GDS stay build products in ``build/views/`` and
 Each model is written from one mode and one corner alone, with the extracted
 parasitics and propagated clocks, because with several corners loaded the FF
 model takes the SS clock-to-output delays. In ``func`` the scan enable is held
-at 0 and has no arcs. In ``shift`` it is held at 1, and the scan inputs and
-outputs carry the shift arcs. A corner is read as a pair, the max model with
+at 0 and has no arcs. In ``shift`` the block holds the SE pin of every scan
+flop at 1 (specification 9.3), so ``scan_en`` carries setup and hold arcs to
+the test enables of the clock gates, and the scan inputs and outputs carry the
+shift arcs. The chip may hold ``scan_en`` at 1 in shift, which only drops
+those two arcs. A corner is read as a pair, the max model with
 ``read_liberty -max`` and the min model with ``read_liberty -min``. The max
 model holds the latest change of each output and the min model the earliest,
 because a Liberty arc has one delay.
@@ -115,12 +118,11 @@ receiver may be placed anywhere that its own budget allows.
 
 The clock pins are modelled with the transition that the block's own
 constraints give them through the BUFx4 driving cell, and without that cell's
-delay. The table below gives the transitions. In release 1.2 the ``clk`` pin
-has 12.6 fF in its models, against 2.9 fF in release 1.1, because the first
-buffer of the block's clock tree lies farther from the pin, so its
-transitions are two to three times those of release 1.1. A chip clock with a different transition
-at the pin shifts every arc by the change in the block's clock tree delay,
-which the models do not hold.
+delay. The table below gives the transitions. A buffer beside the ``clk`` pin
+drives the block's clock tree (specification 10.4), so the pin carries 2.95 fF
+in every model, against 12.6 fF in release 1.2. A chip clock with a different
+transition at the pin shifts every arc by the change in the block's clock tree
+delay, which the models do not hold.
 
 .. list-table::
    :header-rows: 1
@@ -182,19 +184,28 @@ final database and the pin file (pin names, layers, shapes and positions, the
 size, the obstructions on every layer that carries a shape, and the supply
 straps), and every model must name the LEF's pins at its corner's supply.
 
-The trial compares 490 port checks in ``func`` and 482 in ``shift`` at each
-corner. An input that drives nothing (``s_axi_awaddr[1:0]``,
-``s_axi_araddr[1:0]``) and an output tied to a constant have no check at
-either side, and the trial lists them.
+The trial compares 490 port checks in ``func`` and 492 in ``shift`` at each
+corner. In ``shift`` these include every scan port of the eight chains and the
+setup and hold of ``scan_en``. An input that drives nothing
+(``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``) and an output tied to a
+constant have no check at either side, and the trial lists them.
 
-In run r13 pin access found an access point on all 266 signal pins, and
-every port check agreed with the block within 4.8 ps at both corners and in
-both modes. The largest differences are at SS, 4.7 to 4.8 ps on the grid and
-scan ports, where release 1.1 stayed within 2.2 ps; they are thought to come
-from the ``clk`` pin's larger load (section 3.1), which was not traced. In
-``shift`` the scan ports of chains 5 and 6 have no check at either side,
-because those chains start and end on flops behind the register-file clock
-gates, which pass no clock in that mode. The chip can take the model's port
-slack as the block's within the 5 ps tolerance. A model with one output 11 ps
-early, the error of the release 1.0 models, fails the trial (fault
+In run r14 pin access found an access point on all 266 signal pins, and every
+port check agreed with the block within 1.30 ps at SS and 0.57 ps at FF, in
+both modes. In release 1.2 (run r13) the largest differences were 4.7 to
+4.8 ps at SS on the grid and scan ports. Their cause was the ``clk`` pin,
+whose first buffer lay 96 um inside the block, so that the pin carried
+12.6 fF and a 60 ps rising transition at SS. With the buffer beside the pin
+(2.95 fF, 21.1 ps) the differences of every port group fell to about a
+quarter. No other change of r14 touches the clock paths to the port
+registers. A further run of the budget, model and trial steps at SS on the
+r14 block, with 9.7 fF added at the ``clk`` pin in ``func.sdc``, raised the
+differences of every ``clk`` port to 19.3 ps and left the ``axi_clk`` ports
+at 1.0 ps. The block's own timing counts the delay of the constraints' BUFx4
+into the pin's load in the clock latency that the budget files move into the
+port delays, while the model's arcs start at the pin. A lumped load weighs
+more than the 96 um wire of release 1.2, whose resistance shielded part of its
+12.6 fF, so release 1.2 showed 4.8 ps. The chip can take the model's port slack as the
+block's within the 5 ps tolerance. A model with one output 11 ps early, the
+error of the release 1.0 models, fails the trial (fault
 ``model_output_early``).

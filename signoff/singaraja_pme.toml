@@ -134,7 +134,7 @@ name    = "shift_case_on_port"
 build   = "python3 tests/faults/shift_case_on_port.py"
 needs   = ["build/flow/final.odb"]
 command = "make clocked-registers"
-says    = "without a clock"
+says    = "FAIL  shift:"
 
 # Faults of the gate-level scan and reset simulations
 

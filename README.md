@@ -177,9 +177,13 @@ rules, `make check-layout` (register-file distance, clock-gated share, SLVT
 share and utilization on the final database), `make port-check` (each port
 register within 20 um of its pin and each port net under 5 fF of wire, on the
 final database and its extracted parasitics), `make hold-buffers` (hold
-buffers by endpoint kind), `make scan-sim`, `make reset-sim` and `make
+buffers by endpoint kind), `make clocked-registers` (scan flops without a
+clock in `func` and `shift`), `make spare-check` (spare-cell groups, their
+ties, reach and area), `make scan-sim`, `make reset-sim` and `make
 abstract-trial` (the views read into an empty top, with pin access and the
-boundary timed against the block). Each stage keeps its database in
+boundary timed against the block). `make hold-loss`, which is not part of
+`make signoff`, measures the hold slack that each endpoint lost from the
+clock tree stage and from global routing to sign-off. Each stage keeps its database in
 `build/flow/` and is rebuilt only when its inputs' content changes. `make
 views` writes the views into `build/views/` and checks the LEF against the
 database (`make views-lef-check`). The netlist and SPEF stay there, and the
