@@ -119,8 +119,9 @@ receiver may be placed anywhere that its own budget allows.
 The clock pins are modelled with the transition that the block's own
 constraints give them through the BUFx4 driving cell, and without that cell's
 delay. The table below gives the transitions. A buffer beside the ``clk`` pin
-drives the block's clock tree (specification 10.4), so the pin carries 2.95 fF
-in every model, against 12.6 fF in release 1.2. A chip clock with a different
+drives the block's clock tree (specification 10.4), so the pin carries
+2.94 fF in the SS models and 3.39 fF in the FF models, against 12.6 fF in
+release 1.2. A chip clock with a different
 transition at the pin shifts every arc by the change in the block's clock tree
 delay, which the models do not hold.
 
@@ -131,16 +132,16 @@ delay, which the models do not hold.
      - ``clk`` rise, fall (ps)
      - ``axi_clk`` rise, fall (ps)
    * - SS, max model
-     - 60.0, 50.0
-     - 15.0, 16.2
+     - 21.1, 20.6
+     - 15.0, 16.1
    * - SS, min model
-     - 57.8, 48.2
-     - 14.6, 15.8
+     - 19.1, 19.0
+     - 14.5, 15.8
    * - FF, max model
-     - 25.6, 22.8
-     - 7.3, 7.3
+     - 10.7, 10.2
+     - 7.3, 7.2
    * - FF, min model
-     - 24.9, 22.1
+     - 9.9, 9.4
      - 7.2, 7.1
 
 The arcs start at the pins. The models hold no input driver, no port delay,
@@ -196,10 +197,10 @@ both modes. In release 1.2 (run r13) the largest differences were 4.7 to
 4.8 ps at SS on the grid and scan ports. Their cause was the ``clk`` pin,
 whose first buffer lay 96 um inside the block, so that the pin carried
 12.6 fF and a 60 ps rising transition at SS. With the buffer beside the pin
-(2.95 fF, 21.1 ps) the differences of every port group fell to about a
+(2.94 fF, 21.1 ps) the differences of every port group fell to about a
 quarter. No other change of r14 touches the clock paths to the port
 registers. A further run of the budget, model and trial steps at SS on the
-r14 block, with 9.7 fF added at the ``clk`` pin in ``func.sdc``, raised the
+first build of r14, with 9.7 fF added at the ``clk`` pin in ``func.sdc``, raised the
 differences of every ``clk`` port to 19.3 ps and left the ``axi_clk`` ports
 at 1.0 ps. The block's own timing counts the delay of the constraints' BUFx4
 into the pin's load in the clock latency that the budget files move into the
