@@ -9,7 +9,7 @@ Flow runs
 The runs that decided something are listed below. Timing is at the SS corner
 with 5% OCV and the full uncertainty; a dash marks a figure that the stage
 does not give. From r06 on, timing, DRC and area are the sign-off run's.
-``runs/signoff.csv`` holds the main figures of r13, written by ``signoff run
+``runs/signoff.csv`` holds the main figures of r14, written by ``signoff run
 --record``; later runs are compared with it.
 
 .. list-table::
@@ -147,3 +147,13 @@ does not give. From r06 on, timing, DRC and area are the sign-off run's.
      - 0
      - 7,377 cells, 6,320 SRAM
      - 13.14%
+   * - r14 spare cells, clk root buffer, shift timing, release 1.3 build
+     - 391c9cc build
+     - GDS, views and ``runs/signoff.csv``; release run not made
+     - +10.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,434 cells with 57 spare, 6,320 SRAM
+     - 13.07%

@@ -1,15 +1,15 @@
 name,figure,value
 singaraja_pme,bench_convolution_cycles,27372
-singaraja_pme,cell_area_um2,7377.39
+singaraja_pme,cell_area_um2,7433.51
 singaraja_pme,core_area_um2,27835
 singaraja_pme,die_area_um2,29118
 singaraja_pme,excepted_endpoints,8
 singaraja_pme,exceptions,6
-singaraja_pme,hold_slack_ns,0.008608
+singaraja_pme,hold_slack_ns,0.008798
 singaraja_pme,max_delays_ns,19.8757
 singaraja_pme,period_ns,0.941
-singaraja_pme,power_mw,79.013
-singaraja_pme,setup_slack_ns,0.02529
+singaraja_pme,power_mw,79.1066
+singaraja_pme,setup_slack_ns,0.01089
 singaraja_pme,synth_cells,50179
-singaraja_pme,timed_endpoints,29156
-singaraja_pme,wire_length_um,470831
+singaraja_pme,timed_endpoints,29220
+singaraja_pme,wire_length_um,470683

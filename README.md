@@ -11,14 +11,19 @@ and placed four times on the chip.
 ![Routed block, 341.28 x 85.32 um, M1 to M7](doc/layout.png)
 
 Release 1.2 is commit 68e26e4, built from a clean checkout in run r13.
-It places every port register beside its pin and spends 347 cells on hold
-repair, against 4,869 in release 1.1. `make signoff NUM_CORES=10 RELEASE=1`
-(`signoff run --release`) ended in SIGNOFF PASS with 31 checks, with the lock compared and nothing
-pending, and every project check passed. Release 1.1 (commit ab70487, run
-r12) and release 1.0 (commit 4df2a2b, run r11) stay buildable from their
-commits. The views that chip integration takes are in `views/`, written by
-`make views` and held equal to the built ones by the sign-off run. What is
-closed and what is open is listed under "Closed and open" below.
+`make signoff NUM_CORES=10 RELEASE=1` (`signoff run --release`) ended in
+SIGNOFF PASS with 31 checks, with the lock compared and nothing pending, and
+every project check passed. Release 1.1 (commit ab70487, run r12) and
+release 1.0 (commit 4df2a2b, run r11) stay buildable from their commits.
+
+Release 1.3 is in preparation on the current sources. It adds 31 groups of
+spare cells for metal-only changes, drives the `clk` tree from a buffer
+beside its pin and times every register behind a clock gate in `shift`.
+Their build, run r14 (`runs/r14_release_1_3_build.rst`), reached GDS, views
+and every project check, and the views in `views/` and `runs/signoff.csv`
+are r14's. The release run, one `make signoff NUM_CORES=10 RELEASE=1` from a
+clean clone, has not been made yet. What is closed and what is open is
+listed under "Closed and open" below.
 
 ## Targets and results
 
@@ -28,44 +33,44 @@ each run in `runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | 7 cases, 12 bench runs | 12 of 12 pass on RTL, synthesized and final netlists | r01, r13 |
-| Convolution cycles, two lanes | at most 30,000 | 27,372 | r01, r13 |
+| Function, bit-exact against the model | 7 cases, 12 bench runs | 12 of 12 pass on RTL, synthesized and final netlists | r01, r14 |
+| Convolution cycles, two lanes | at most 30,000 | 27,372 | r01, r14 |
 | Grid load and unload | 1,024 beats each | 1,024 cycles each | r01 |
-| Line and branch coverage | 90% | 100%, 100% | r13 |
-| Mutants caught (all, control) | 85%, 70% | 97% (29 of 30), 95% (19 of 20) | r13 |
-| Standard cells | about 48,000 (ceiling 96,000) | 50,388 placed, 7,377 um2 | r13 |
-| Outline | 4:1 at 46% | 341.28 x 85.32 um (29,118 um2), 46.05% from synthesis, 49.6% routed | r13 |
-| Setup at SS, 941 ps, `func` and `shift` | 0 | +25.3 ps (`shift` +4,005 ps) | r13 |
-| Hold at FF and SS | 0 | +8.6 ps at FF, +32.4 ps at SS | r13 |
-| Slew, capacitance | Liberty limits (320 ps, 23.04 fF) | worst 254 ps, 16.9 fF; 0 pins over | r13 |
-| Clock slew, skew at port registers | 60 ps, 5% (47.05 ps) | 42.3 ps at TT, 17.0 ps | r13 |
-| SLVT share | at most 32% | 13.14% | r13 |
-| Register-file distance | at most 60 um | 40.2 um | r13 |
-| Register-file flops behind clock gates | at least 90% | 100% (2,048 of 2,048) | r13 |
-| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.36% VDD, 1.43% VSS | r13 |
-| Routing, DRC, LVS | no violation | 0, 0, pass | r13 |
-| Scan chains | 8, no clock mixing, flushed | 7 x 962 on `clk`, 135 on `axi_clk`, in clock-tree order, scan shift simulation passes | r13 |
-| Four-state reset simulation | no unknown control output | passes | r13 |
-| Power on the workload at TT | below 79.4 mW (r09) | 79.01 mW | r13 |
-| Hold buffers | at most 2,000, at most 300 ending only on scan inputs | 347, 30 | r13 |
-| Port registers | within 20 um of the pin, under 5 fF on each port net | worst 9.0 um, 0.82 fF | r13 |
+| Line and branch coverage | 90% | 100%, 100% | r14 |
+| Mutants caught (all, control) | 85%, 70% | 97%, 95% | r14 |
+| Standard cells | about 48,000 (ceiling 96,000) | 50,353 placed and 7,377 um2 without spares, 50,822 and 7,434 um2 with them | r14 |
+| Outline | 4:1 at 46% | 341.28 x 85.32 um (29,118 um2), 46.05% from synthesis, 49.8% routed | r14 |
+| Setup at SS, 941 ps, `func` and `shift` | 0 | +10.9 ps (`shift` +3,308.1 ps) | r14 |
+| Hold at FF and SS, both modes | 0 | +8.8 ps at FF, +26.0 ps at SS | r14 |
+| Slew, capacitance | Liberty limits (320 ps, 23.04 fF) | worst 290 ps, 16.7 fF; 0 pins over | r14 |
+| Clock slew, skew at port registers | 60 ps, 5% (47.05 ps) | 43.9 ps at TT, 24.4 ps | r14 |
+| SLVT share | at most 32% | 13.07% without spares, 12.95% with them | r14 |
+| Register-file distance | at most 60 um | 40.2 um | r14 |
+| Register-file flops behind clock gates | at least 90% | 100% (2,048 of 2,048) | r14 |
+| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.54% worst rail | r14 |
+| Routing, DRC, LVS | no violation | 0, 0, pass | r14 |
+| Scan chains | 8, no clock mixing, flushed | 7 x 962 on `clk`, 135 on `axi_clk`, in clock-tree order, scan shift simulation passes | r14 |
+| Four-state reset simulation | no unknown control output | passes | r14 |
+| Power on the workload at TT | below 79.4 mW (r09) | 79.11 mW | r14 |
+| Hold buffers | at most 2,000, at most 300 ending only on scan inputs | 329, 30 | r14 |
+| Port registers | within 20 um of the pin, under 5 fF on each port net | worst 8.2 um, 0.67 fF | r14 |
 | Output transition at the model's first load, SS | at most 60 ps | 15 ps | r13 |
-| Timing models against the block | 5 ps | 4.8 ps | r13 |
+| Timing models against the block | 5 ps | 1.30 ps | r14 |
+| `clk` pin in the models | at most 5 fF, at most 25 ps rising at SS | 2.94 fF (SS), 3.39 fF (FF), 21.1 ps | r14 |
+| Scan flops without a clock | none in either mode | 0 of 6,869 (release 1.2: 2,049 in `shift`) | r14 |
+| Spare cells | at most 1% of the cell area, every cell within 30 um of a group | 469 in 31 groups, 56.88 um2 (0.77%), worst 29.21 um | r14 |
 
 ## Closed and open
 
-Run r13 (`runs/r13_release_1_2.rst`) built commit 0c8fa79 from a clean
-clone beside the locked limits to GDS and views. With the views committed,
-`make signoff-run RECORD=1` on that build ended in SIGNOFF PASS with 30
-checks and wrote `runs/signoff.csv`. `make signoff NUM_CORES=10 RELEASE=1`
-of commit 68e26e4 then ran on the same build, whose content stamps found
-every flow stage up to date. It wrote the views again, equal to the
-committed ones, and `signoff run --release` ended in SIGNOFF PASS with 31
-checks (`record` 16 of 16, `faults` 12 of 12). Every project check passed:
-the floorplan and scan rules, `make check-layout`, `make port-check`, `make
-hold-buffers`, `make scan-sim`, `make reset-sim`, `make views` with its LEF
-check, and `make abstract-trial`, whose port slacks agree with the block's
-within 4.8 ps at every mode and corner.
+Run r14 (`runs/r14_release_1_3_build.rst`) built the release 1.3 sources to
+GDS and views from the r13 floorplan, with `make gds NUM_CORES=10`, and ran
+`make views` and `make signoff-run RECORD=1` on that build, which wrote
+`runs/signoff.csv` (SIGNOFF PASS with 30 checks, `faults` 15 of 15). Every project check passed on it: the
+floorplan and scan rules, `make check-layout`, `make port-check`, `make
+hold-buffers`, `make clocked-registers`, `make spare-check`, `make
+scan-sim`, `make reset-sim`, `make abstract-trial` and `make hold-loss`.
+Run r13 (`runs/r13_release_1_2.rst`) is the record of release 1.2, signed
+off with `signoff run --release` from a clean clone.
 
 Closed: specification, interface, design review, reference model, the full
 RTL and its testbench, coverage and mutants (in CI), constraints for both
@@ -80,28 +85,27 @@ The hand-off views of both modes at SS and FF are committed and checked: the
 LEF against the database and the pin file (`make views-lef-check`), the
 models by reading them back, and in an empty top (`make abstract-trial`)
 pin access on all 266 signal pins and the port slack of every model within
-4.8 ps of the block's own, against a tolerance of 5 ps (r13). Hold repair
-spends 347 cells (release 1.1: 4,869), 30 of them on scan inputs only, and
-every port register lies within 9.0 um of its pin with at most 0.82 fF on
-each port net (r13).
+1.30 ps of the block's own, against a tolerance of 5 ps (r14). Hold repair
+spends 329 cells (release 1.1: 4,869), 30 of them on scan inputs only, and
+every port register lies within 8.2 um of its pin with at most 0.67 fF on
+each port net (r14). The `clk` pin carries 2.94 fF in the SS models, every
+scan flop has a clock in both modes, and 31 spare-cell groups reach every
+cell within 30 um (r14).
 
 Open:
 
-- The `clk` pin has 12.6 fF in its models, against 2.9 fF in release 1.1,
-  because the first buffer of the clock tree now lies 96 um from the pin.
-  Its transition at SS through the BUFx4 driver is 60 ps. The trial's worst
-  differences, 4.7 to 4.8 ps at SS on the grid ports, are inside the 5 ps
-  tolerance with little to spare and are thought to come from this pin,
-  which was not traced (integration notes 3.1).
-- Scan chains 5 and 6 start and end on register-file flops behind the
-  register-file clock gates. In `shift` the timer passes no clock through a
-  gate whose test enable is held at 1, so `scan_in[5:6]` and `scan_out[5:6]`
-  have no timing check in `shift`, at the block or in the model. The scan
-  shift simulation flushes both chains.
-- The hold margin of 6 ps was set from the losses measured on the release
-  1.1 build; the release 1.2 build's losses were not measured.
-- Workload power is 79.01 mW, only 0.39 mW under release 1.1, because the
-  nine SRAMs take 53.95 mW and did not change.
+- Release 1.3 has not been signed off. Its release run, one `make signoff
+  NUM_CORES=10 RELEASE=1` from a clean clone of the release commit, has not
+  been made, so it is not yet known whether the clean build repeats r14 and
+  its committed views exactly.
+- The worst cell lies 29.21 um from its spare group, inside the 30 um limit
+  by 0.8 um, and only one `unload` group sits over the grid-out pins.
+- Spare flops are recognised by their `spare_` names in the scan scripts,
+  the constraints and the checks.
+- The clock slew of a routed leaf can exceed the tree's estimate by a factor
+  of two; the local ECO repairs pins over 55 ps at SS after routing (r14).
+- Workload power is 79.11 mW, because the nine SRAMs take 53.95 mW and did
+  not change.
 - Mutants 7 and 108 survive the sign-off mutants check, which runs only the
   top-level bench, since no port of the block shows them. Each fails a unit
   bench at its unit's ports (faults `mutant_7_load_open` and
