@@ -336,6 +336,9 @@ Weaknesses and what was not checked
   that an ECO joins to a chain must be renamed or these must learn it.
 - Setup at SS in ``func`` is lower than in r13 (see the table), through the
   register-file read path into ``u_drain``. It passes.
+- Clock skew rose from 48.5 to 63.0 ps, port skew from 17.0 to 24.4 ps and
+  static IR drop from 1.43% to 1.54% against r13. All are within their
+  limits, and the causes were not traced.
 - The clock slew repair acts after routing, in the local ECO. The tree is
   still built on estimated wires, which gave 36 ps where the route gave
   75 ps at SS on one leaf.
