@@ -187,6 +187,56 @@ with the flow's extraction (``6_final.spef``), which the sign-off run's SPEF
 of r13 equalled. The figures understate the loss before the ECO stage, whose
 repair takes out the endpoints that lost most.
 
+Clock skew and IR drop against release 1.2
+==========================================
+
+Both figures rose within their limits. They were traced after the build, in
+OpenROAD sessions with one corner each that read the sign-off run's
+libraries, constraints and SPEF of r13 and r14. These sessions gave the
+latency of all 6,869 register clock pins within 0.001 ps of the sign-off
+run's, and the sign-off figure to the same 0.001 ps. The scripts were
+scratch work and are not kept in the repository.
+
+The clock skew is the largest spread of the register clock-pin latencies
+over the corners of ``func``. It comes from FF in r13 and from SS in r14,
+where it rose by 15.2 ps. The ``clk`` root buffer adds 16.7 ps ahead of every
+``clk`` pin alike and enters no spread. The rise splits as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share at SS
+     - Cause
+   * - 8.6 ps
+     - The tree builder hung eight bank 4 write-data registers on
+       ``clkbuf_leaf_58_clk_regs``, a BUFx24 20 um west of them, where r13
+       had two leaf buffers beside them. ``write_data[42]`` is 15.8 ps later.
+       This leaf also sets the maximum at TT and FF.
+   * - 3.6 ps
+     - The local ECO moved ``u_regfile.gen_entry[26].value[17]`` and
+       ``value[18]`` behind a BUFx4 split, on a leaf whose driver lies
+       48.6 um from them. They are the latest pins at SS.
+   * - 2.9 ps
+     - The register-file subtree that holds the earliest pin is slightly
+       earlier.
+
+No spare cell lies within 11 um of either leaf buffer, so the spares did not
+displace them. Why the tree builder grouped the bank 4 registers
+differently was not found.
+
+The IR drop figure is the worse rail, VSS in both builds. Its worst node
+moved from ``sram_clock_buffer_5`` (10.04 mV, x = 297.6 um) to
+``clkbuf_leaf_55_clk_regs`` (10.79 mV, x = 49.1 um), and the old point rose
+only to 10.13 mV. The buffer draws 23.06 uW in both builds and its
+neighbours draw the same power within 0.1 uW, and every spare and tie
+together draws 0.53 uW. What changed is its row. Legalisation put it one row
+higher and flipped (y = 81.81 um, MX), so its VSS pin is on the rail at
+y = 82.08 um instead of 81.54 um. In the solver's resistor list, the rail at
+y = 82.08 um drops 0.026 mV per uA x um of load between the via stack at
+x = 44.6 um and the row end, and the rail at y = 81.54 um 0.021 mV, although both databases hold the
+same follow-pins and via stacks on both rails. Why the solver models the two
+rails differently was not found, and no IR run of our own was made.
+
 Figures
 =======
 
@@ -336,17 +386,20 @@ Weaknesses and what was not checked
   that an ECO joins to a chain must be renamed or these must learn it.
 - Setup at SS in ``func`` is lower than in r13 (see the table), through the
   register-file read path into ``u_drain``. It passes.
-- Clock skew rose from 48.5 to 63.0 ps, port skew from 17.0 to 24.4 ps and
-  static IR drop from 1.43% to 1.54% against r13. All are within their
-  limits, and the causes were not traced.
+- Clock skew rose from 48.5 to 63.0 ps and static IR drop from 1.43% to
+  1.54% against r13, both within their limits. Their causes are traced
+  above, apart from why the tree builder and the legaliser made the choices
+  they made. The rise of the port skew from 17.0 to 24.4 ps was not traced.
 - The clock slew repair acts after routing, in the local ECO. The tree is
   still built on estimated wires, which gave 36 ps where the route gave
   75 ps at SS on one leaf.
 - The hold-loss figures are taken after the ECO stage's own hold repair to
   10 ps, which removes the endpoints that lost most, and were timed against
   the flow's extraction, not against the sign-off run's SPEF.
-- The routing picture of this build rendered the rails only and was not
-  kept. ``runs/r14/placement.png`` shows the placement.
+- The routing picture rendered the rails only at the end of the build. Drawn
+  again afterwards from the final database (SHA-1 17fca388) by
+  ``flow/images.tcl``, it shows the wiring, and is ``runs/r14/routing.png``.
+  The cause of the first picture was not found.
 - The ``clk`` budget carries the BUFx4's delay into the pin's load, which the
   model leaves out. With 2.94 fF that is about 1.3 ps at SS.
 - Carried over: mutants 7 and 108 survive the sign-off mutants check, DRC
