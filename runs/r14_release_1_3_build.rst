@@ -187,12 +187,12 @@ with the flow's extraction (``6_final.spef``), which the sign-off run's SPEF
 of r13 equalled. The figures understate the loss before the ECO stage, whose
 repair takes out the endpoints that lost most.
 
-Clock skew and IR drop against release 1.2
-==========================================
+Skew and IR drop against release 1.2
+====================================
 
-Both figures rose within their limits. They were traced after the build, in
-OpenROAD sessions with one corner each that read the sign-off run's
-libraries, constraints and SPEF of r13 and r14. These sessions gave the
+The clock skew, the port skew and the IR drop rose within their limits. They
+were traced after the build, in OpenROAD sessions with one corner each that
+read the sign-off run's libraries, constraints and SPEF of r13 and r14. These sessions gave the
 latency of all 6,869 register clock pins within 0.001 ps of the sign-off
 run's, and the sign-off figure to the same 0.001 ps. The scripts were
 scratch work and are not kept in the repository.
@@ -223,6 +223,17 @@ where it rose by 15.2 ps. The ``clk`` root buffer adds 16.7 ps ahead of every
 No spare cell lies within 11 um of either leaf buffer, so the spares did not
 displace them. Why the tree builder grouped the bank 4 registers
 differently was not found.
+
+The port skew is the largest distance of a port register's latency from the
+mean of every ``clk`` register, over the corners of ``func``. In both builds
+it is set by ``u_load.beat_data[17]``, on ``clkbuf_leaf_96_clk_regs``, and its
+offset at TT rose from 16.7 to 24.4 ps. The register became 9.2 ps later and
+the mean 1.5 ps later. The extra delay is spread over the four buffers above
+the leaf. The tree builder placed ``clkbuf_1_1_1_clk_regs`` 5.9 um lower,
+4.4 um further from the next stage, and gave ``clknet_5_26_0_clk_regs`` one
+more leaf (72.1 to 79.3 um, 32.3 to 35.2 fF). The differences are already in
+the clock tree stage's database, where the tree saw the same 4,686 sinks as
+in r13, and no register below that branch had moved.
 
 The IR drop figure is the worse rail, VSS in both builds. Its worst node
 moved from ``sram_clock_buffer_5`` (10.04 mV, x = 297.6 um) to
@@ -389,7 +400,8 @@ Weaknesses and what was not checked
 - Clock skew rose from 48.5 to 63.0 ps and static IR drop from 1.43% to
   1.54% against r13, both within their limits. Their causes are traced
   above, apart from why the tree builder and the legaliser made the choices
-  they made. The rise of the port skew from 17.0 to 24.4 ps was not traced.
+  they made. The port skew rose from 17.0 to 24.4 ps, traced above to the
+same kind of change in the tree.
 - The clock slew repair acts after routing, in the local ECO. The tree is
   still built on estimated wires, which gave 36 ps where the route gave
   75 ps at SS on one leaf.
