@@ -11,8 +11,9 @@ Release 1.2 (run r13) is signed off. This run builds the sources of release
 ``clk`` pin and let the ``shift`` constraints time every register behind a
 clock gate. The block was built twice. The first build showed two faults of
 the new code, which were fixed before the second, whose figures are given
-here. The release run itself, one ``make signoff`` from a clean clone, is
-still to come.
+here. The release run of commit cfccc0f, one ``make signoff`` from a clean
+clone, is run r15 (``runs/r15_release_1_3.rst``). It repeated this build
+database for database, so these figures are release 1.3's.
 
 Shift timing through the clock gates
 ====================================
@@ -336,6 +337,9 @@ on the final database.
    * - Flow from synthesis to GDS
      - 2 h 29 min
      - 2 h 24 min, from floorplan, see below
+   * - Release run, one ``make signoff``
+     - 36 min, on the database already built
+     - 2 h 40 min from an empty ``build/`` (r15)
 
 Build
 =====
@@ -375,18 +379,18 @@ hold-loss`` all passed on this build. Pin access in the trial found an access
 point on all 266 signal pins.
 
 The release run, ``make signoff NUM_CORES=10 RELEASE=1`` from a clean clone
-of the release commit, was not made in this run. Whether it repeats this
-build exactly is therefore not yet known. The two builds of r14 differ in
+of the release commit, is run r15. It rebuilt every stage database of this
+second build with the same SHA-1. The two builds of r14 differ in
 every database from placement on, because the spares' supply connections
 changed the placed database.
 
 Weaknesses and what was not checked
 ===================================
 
-- The release run of 1.3 from a clean clone has not been made, so release
-  1.3 is not signed off. This build was not made from one clean command: it
-  started from the r13 floorplan, and the local ECO script changed during
-  its placement.
+- This build was not made from one clean command. It started from the r13
+  floorplan, and the local ECO script changed during its placement. The
+  release run r15 made it again from an empty ``build/`` with the same
+  result.
 - The worst cell lies 29.21 um from its group, 2.2 um beyond the 27 um of
   the layout and 0.8 um inside the 30 um limit.
 - Only one ``unload`` group lies within 15 um of the south edge over the

@@ -149,7 +149,17 @@ does not give. From r06 on, timing, DRC and area are the sign-off run's.
      - 13.14%
    * - r14 spare cells, clk root buffer, shift timing, release 1.3 build
      - 391c9cc build
-     - GDS, views and ``runs/signoff.csv``; release run not made
+     - GDS, views and ``runs/signoff.csv``
+     - +10.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,434 cells with 57 spare, 6,320 SRAM
+     - 13.07%
+   * - r15 release 1.3
+     - cfccc0f
+     - GDS, SIGNOFF PASS with ``--release`` (31 checks); every database as r14
      - +10.9
      - 0
      - +8.8 (FF)

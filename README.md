@@ -10,20 +10,17 @@ and placed four times on the chip.
 
 ![Routed block, 341.28 x 85.32 um, M1 to M7](doc/layout.png)
 
-Release 1.2 is commit 68e26e4, built from a clean checkout in run r13.
-`make signoff NUM_CORES=10 RELEASE=1` (`signoff run --release`) ended in
-SIGNOFF PASS with 31 checks, with the lock compared and nothing pending, and
-every project check passed. Release 1.1 (commit ab70487, run r12) and
-release 1.0 (commit 4df2a2b, run r11) stay buildable from their commits.
-
-Release 1.3 is in preparation on the current sources. It adds 31 groups of
-spare cells for metal-only changes, drives the `clk` tree from a buffer
-beside its pin and times every register behind a clock gate in `shift`.
-Their build, run r14 (`runs/r14_release_1_3_build.rst`), reached GDS, views
-and every project check, and the views in `views/` and `runs/signoff.csv`
-are r14's. The release run, one `make signoff NUM_CORES=10 RELEASE=1` from a
-clean clone, has not been made yet. What is closed and what is open is
-listed under "Closed and open" below.
+Release 1.3 is commit cfccc0f, built from a clean clone in run r15
+(`runs/r15_release_1_3.rst`). `make signoff NUM_CORES=10 RELEASE=1`
+(`signoff run --release`) ended in SIGNOFF PASS with 31 checks, with the
+lock compared and nothing pending, and every project check passed. The
+build repeated run r14 database for database, so the figures of the r14
+record (`runs/r14_release_1_3_build.rst`) are those of the release. Release
+1.3 adds 31 groups of spare cells for metal-only changes, drives the `clk`
+tree from a buffer beside its pin and times every register behind a clock
+gate in `shift`. Release 1.2 (commit 68e26e4, run r13), release 1.1 (commit
+ab70487, run r12) and release 1.0 (commit 4df2a2b, run r11) stay buildable
+from their commits.
 
 ## Targets and results
 
@@ -33,44 +30,46 @@ each run in `runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | 7 cases, 12 bench runs | 12 of 12 pass on RTL, synthesized and final netlists | r01, r14 |
-| Convolution cycles, two lanes | at most 30,000 | 27,372 | r01, r14 |
+| Function, bit-exact against the model | 7 cases, 12 bench runs | 12 of 12 pass on RTL, synthesized and final netlists | r01, r14, r15 |
+| Convolution cycles, two lanes | at most 30,000 | 27,372 | r01, r14, r15 |
 | Grid load and unload | 1,024 beats each | 1,024 cycles each | r01 |
-| Line and branch coverage | 90% | 100%, 100% | r14 |
-| Mutants caught (all, control) | 85%, 70% | 97%, 95% | r14 |
-| Standard cells | about 48,000 (ceiling 96,000) | 50,353 placed and 7,377 um2 without spares, 50,822 and 7,434 um2 with them | r14 |
-| Outline | 4:1 at 46% | 341.28 x 85.32 um (29,118 um2), 46.05% from synthesis, 49.8% routed | r14 |
-| Setup at SS, 941 ps, `func` and `shift` | 0 | +10.9 ps (`shift` +3,308.1 ps) | r14 |
-| Hold at FF and SS, both modes | 0 | +8.8 ps at FF, +26.0 ps at SS | r14 |
-| Slew, capacitance | Liberty limits (320 ps, 23.04 fF) | worst 290 ps, 16.7 fF; 0 pins over | r14 |
-| Clock slew, skew at port registers | 60 ps, 5% (47.05 ps) | 43.9 ps at TT, 24.4 ps | r14 |
-| SLVT share | at most 32% | 13.07% without spares, 12.95% with them | r14 |
-| Register-file distance | at most 60 um | 40.2 um | r14 |
-| Register-file flops behind clock gates | at least 90% | 100% (2,048 of 2,048) | r14 |
-| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.54% worst rail | r14 |
-| Routing, DRC, LVS | no violation | 0, 0, pass | r14 |
-| Scan chains | 8, no clock mixing, flushed | 7 x 962 on `clk`, 135 on `axi_clk`, in clock-tree order, scan shift simulation passes | r14 |
-| Four-state reset simulation | no unknown control output | passes | r14 |
-| Power on the workload at TT | below 79.4 mW (r09) | 79.11 mW | r14 |
-| Hold buffers | at most 2,000, at most 300 ending only on scan inputs | 329, 30 | r14 |
-| Port registers | within 20 um of the pin, under 5 fF on each port net | worst 8.2 um, 0.67 fF | r14 |
+| Line and branch coverage | 90% | 100%, 100% | r14, r15 |
+| Mutants caught (all, control) | 85%, 70% | 97%, 95% | r14, r15 |
+| Standard cells | about 48,000 (ceiling 96,000) | 50,353 placed and 7,377 um2 without spares, 50,822 and 7,434 um2 with them | r14, r15 |
+| Outline | 4:1 at 46% | 341.28 x 85.32 um (29,118 um2), 46.05% from synthesis, 49.8% routed | r14, r15 |
+| Setup at SS, 941 ps, `func` and `shift` | 0 | +10.9 ps (`shift` +3,308.1 ps) | r14, r15 |
+| Hold at FF and SS, both modes | 0 | +8.8 ps at FF, +26.0 ps at SS | r14, r15 |
+| Slew, capacitance | Liberty limits (320 ps, 23.04 fF) | worst 290 ps, 16.7 fF; 0 pins over | r14, r15 |
+| Clock slew, skew at port registers | 60 ps, 5% (47.05 ps) | 43.9 ps at TT, 24.4 ps | r14, r15 |
+| SLVT share | at most 32% | 13.07% without spares, 12.95% with them | r14, r15 |
+| Register-file distance | at most 60 um | 40.2 um | r14, r15 |
+| Register-file flops behind clock gates | at least 90% | 100% (2,048 of 2,048) | r14, r15 |
+| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.54% worst rail | r14, r15 |
+| Routing, DRC, LVS | no violation | 0, 0, pass | r14, r15 |
+| Scan chains | 8, no clock mixing, flushed | 7 x 962 on `clk`, 135 on `axi_clk`, in clock-tree order, scan shift simulation passes | r14, r15 |
+| Four-state reset simulation | no unknown control output | passes | r14, r15 |
+| Power on the workload at TT | below 79.4 mW (r09) | 79.11 mW | r14, r15 |
+| Hold buffers | at most 2,000, at most 300 ending only on scan inputs | 329, 30 | r14, r15 |
+| Port registers | within 20 um of the pin, under 5 fF on each port net | worst 8.2 um, 0.67 fF | r14, r15 |
 | Output transition at the model's first load, SS | at most 60 ps | 15 ps | r13 |
-| Timing models against the block | 5 ps | 1.30 ps | r14 |
-| `clk` pin in the models | at most 5 fF, at most 25 ps rising at SS | 2.94 fF (SS), 3.39 fF (FF), 21.1 ps | r14 |
-| Scan flops without a clock | none in either mode | 0 of 6,869 (release 1.2: 2,049 in `shift`) | r14 |
-| Spare cells | at most 1% of the cell area, every cell within 30 um of a group | 469 in 31 groups, 56.88 um2 (0.77%), worst 29.21 um | r14 |
+| Timing models against the block | 5 ps | 1.30 ps | r14, r15 |
+| `clk` pin in the models | at most 5 fF, at most 25 ps rising at SS | 2.94 fF (SS), 3.39 fF (FF), 21.1 ps | r14, r15 |
+| Scan flops without a clock | none in either mode | 0 of 6,869 (release 1.2: 2,049 in `shift`) | r14, r15 |
+| Spare cells | at most 1% of the cell area, every cell within 30 um of a group | 469 in 31 groups, 56.88 um2 (0.77%), worst 29.21 um | r14, r15 |
 
 ## Closed and open
 
-Run r14 (`runs/r14_release_1_3_build.rst`) built the release 1.3 sources to
-GDS and views from the r13 floorplan, with `make gds NUM_CORES=10`, and ran
-`make views` and `make signoff-run RECORD=1` on that build, which wrote
-`runs/signoff.csv` (SIGNOFF PASS with 30 checks, `faults` 15 of 15). Every project check passed on it: the
-floorplan and scan rules, `make check-layout`, `make port-check`, `make
-hold-buffers`, `make clocked-registers`, `make spare-check`, `make
-scan-sim`, `make reset-sim`, `make abstract-trial` and `make hold-loss`.
-Run r13 (`runs/r13_release_1_2.rst`) is the record of release 1.2, signed
-off with `signoff run --release` from a clean clone.
+Run r15 (`runs/r15_release_1_3.rst`) is the release run of release 1.3. It
+took 2 h 40 min from an empty `build/`, 2 h 06 min of it from synthesis to
+GDS, and wrote every stage database and the views exactly as run r14 did.
+Run r14 (`runs/r14_release_1_3_build.rst`) built the same sources, traced the
+changes against release 1.2 and wrote `runs/signoff.csv` with `make
+signoff-run RECORD=1`. Every project check passed in both runs: the floorplan
+and scan rules, `make check-layout`, `make port-check`, `make hold-buffers`,
+`make clocked-registers`, `make spare-check`, `make scan-sim`, `make
+reset-sim` and `make abstract-trial`. `make hold-loss`, which `make signoff`
+does not run, passed on r14. Run r13 (`runs/r13_release_1_2.rst`) is the
+record of release 1.2.
 
 Closed: specification, interface, design review, reference model, the full
 RTL and its testbench, coverage and mutants (in CI), constraints for both
@@ -94,10 +93,6 @@ cell within 30 um (r14).
 
 Open:
 
-- Release 1.3 has not been signed off. Its release run, one `make signoff
-  NUM_CORES=10 RELEASE=1` from a clean clone of the release commit, has not
-  been made, so it is not yet known whether the clean build repeats r14 and
-  its committed views exactly.
 - The worst cell lies 29.21 um from its spare group, inside the 30 um limit
   by 0.8 um, and only one `unload` group sits over the grid-out pins.
 - Spare flops are recognised by their `spare_` names in the scan scripts,
