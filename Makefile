@@ -49,3 +49,4 @@ signoff: $(FLOW_DIR)/final.gds
 signoff-run:
 	signoff run $(SIGNOFF) -j $(NUM_CORES) $(if $(filter 1,$(RECORD)),--record) \
 	  $(if $(filter 1,$(RELEASE)),--release)
+include eco/eco.mk

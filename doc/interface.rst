@@ -123,7 +123,8 @@ outgoing channels.
      - 1
      - ``axi_clk``
      - west
-     - DONE masked by DONE_IRQ_EN
+     - DONE masked by DONE_IRQ_EN, or CORE_RESET_SEEN masked by
+       CORE_RESET_IRQ_EN (release 1.4; release 1.3: DONE masked by DONE_IRQ_EN)
    * - ``scan_en``
      - in
      - 1
@@ -209,7 +210,7 @@ registers answer SLVERR.
      - RW
      - AXI
      - 0x00000000
-     - 0 DONE_IRQ_EN
+     - 0 DONE_IRQ_EN, 1 CORE_RESET_IRQ_EN (release 1.4; release 1.3 reads 0)
    * - 0x00C
      - STATUS
      - RO, W1C
@@ -248,6 +249,8 @@ or confirm it, and clear the bit before the first convolution. The SRAM keeps
 its contents through every reset. IRQ_ENABLE and CORE_RESET_SEEN are kept in
 the AXI domain and are reset only by ``s_axi_aresetn``. CORE_RESET_SEEN is set
 in every ``axi_clk`` cycle in which the core is in reset, and resets to 0.
+Software tells release 1.4 from release 1.3 by writing 1 to CORE_RESET_IRQ_EN
+and reading it back: release 1.3 reads 0.
 
 A write applies only the bytes whose strobe is set, for CONTROL, IRQ_ENABLE and
 STATUS. A table write needs all four strobes.
@@ -296,7 +299,11 @@ below.
    * - Any access performed while the core is in reset
      - SLVERR, nothing changes, read data 0
 
-``done_irq`` is DONE and DONE_IRQ_EN, registered in the AXI domain.
+``done_irq`` is (DONE and DONE_IRQ_EN) or (CORE_RESET_SEEN and
+CORE_RESET_IRQ_EN), registered in the AXI domain, so a core reset raises it
+while CORE_RESET_IRQ_EN is set (release 1.4). In release 1.3 it is DONE and
+DONE_IRQ_EN, registered in the AXI domain, and a core reset raises no
+interrupt.
 
 4 Resets
 ========
@@ -320,7 +327,8 @@ specification (section 9.2).
      - reset values, TABLE_UPDATE set
      - unchanged
    * - IRQ_ENABLE, ``done_irq``, CORE_RESET_SEEN
-     - unchanged; CORE_RESET_SEEN is set
+     - unchanged; CORE_RESET_SEEN is set, which raises ``done_irq`` if
+       CORE_RESET_IRQ_EN is set (release 1.4; release 1.3: no interrupt)
      - cleared
    * - AXI access in progress
      - answered SLVERR if performed while the core is in reset

@@ -599,7 +599,10 @@ reset shorter than the minimum may not be seen.
 The control port also closes while the core is in reset, because the core-in-
 reset level crosses to it. Its own reset never reaches the core, so an AXI
 reset alone leaves a load, convolution or unload running. The outcomes of each
-reset are tabulated in doc/interface.rst.
+reset are tabulated in doc/interface.rst. From release 1.4 a core reset raises
+``done_irq`` when software has set CORE_RESET_IRQ_EN (IRQ_ENABLE bit 1),
+through CORE_RESET_SEEN in the AXI domain; release 1.3 raises no interrupt on
+a core reset.
 
 9.3 Modes and scan
 ------------------
@@ -785,8 +788,8 @@ listed below.
      - AO22x1, INVx2
 
 Every placed standard cell must lie within 30 um, Manhattan, of the centre of
-a complete group, and the spares may take at most 1% of the standard-cell
-area. The groups are laid out for 27 um, so that legalization can move them by
+a complete group in the layout that the flow builds, and the spares may take
+at most 1% of the standard-cell area. The groups are laid out for 27 um, so that legalization can move them by
 3 um. Their centres lie in five rows, one 1 um inside the south core edge, one
 halfway to the SRAMs, one 1 um under the SRAMs, one at the SRAMs' mid-height
 and one 1 um inside the north core edge. Along each row the centres step
@@ -820,6 +823,48 @@ M5 to M9 stay as they are.
 3. The result is written as a new flow variant and takes the full sign-off
    run, with the netlist and the function checks of the fix, and the base
    layers compared with the released GDS.
+
+The change writes the list of the spares that it used, with the distance from
+each to the nets that it joins, and ``make spare-check`` reads that list. A
+used spare must be found under its listed name and master, in its place, with
+no input on a tie net and every output driving a net, and within 30 um of each
+net that it joins. The unused spares keep every rule of section 10.6. A group
+with a used spare no longer counts as complete. The reach of every placed
+cell to the groups that remain complete is reported with its worst figure and
+every cell beyond 30 um, and it does not fail the check, because a metal-only
+change can neither add nor move a spare.
+
+10.8 Release 1.4
+----------------
+
+Release 1.4 adds CORE_RESET_IRQ_EN (interface 3.2) to release 1.3 by a
+metal-only change, with the 11 spares of ``spare_control_00`` listed below.
+The spare SDFHx1 becomes the register under its synthesized name
+(``u_axi.core_reset_irq_enable$_SDFFE_PP0P_``). It takes its clock from
+``clknet_4_1_0_axi_clk`` and joins the ``axi_clk`` chain after ``done_irq``,
+which is on the same leaf, so that chain grows from 135 to 136 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Joins
+   * - CORE_RESET_IRQ_EN, loaded by a write of IRQ_ENABLE under strobe 0
+     - SDFHx1, XOR2x1, two NAND2x1, AOI21x1
+     - the IRQ_ENABLE load term, ``w_data[1]``, the AXI-domain reset
+   * - ``done_irq`` term of CORE_RESET_SEEN
+     - OAI21x1, two NOR2x1, INVx2
+     - the two inputs of the AND3 before the ``done_irq`` register
+   * - read-back of bit 1 of IRQ_ENABLE
+     - AOI22x1, INVx2
+     - two inputs of the OR3 that selects read-data bit 1 of words 2 and 3
+
+The XOR2x1 gives the complement of the load term while the AXI-domain reset
+is released, which is the only time the register loads, so that no inverter
+is spent on it. The AND3 before ``done_irq`` takes (DONE_IRQ_EN or the reset
+term) and (DONE or the reset term), which is the new function once it is
+ANDed with the reset.
 
 11 Timing budgets
 =================

@@ -43,20 +43,26 @@ port-check:
 	PORTS_SPEF=$(PORTS_SPEF) PORTS_REPORT=$(PORTS_REPORT) PORTS_FIGURES=$(basename $(PORTS_REPORT))_figures.txt \
 	  $(OPENROAD) -db $(PORTS_ODB) $(PME_ROOT)/scripts/check_ports.tcl
 
-SPARES_ODB    ?= $(FLOW_DIR)/final.odb
-SPARES_LIST   ?= $(FLOW_DIR)/reports/asap7/singaraja_pme/base/spares.txt
-SPARES_REPORT ?= $(LAYOUT_DIR)/spares.txt
+SPARES_ODB      ?= $(FLOW_DIR)/final.odb
+SPARES_LIST     ?= $(FLOW_DIR)/reports/asap7/singaraja_pme/base/spares.txt
+SPARES_REPORT   ?= $(LAYOUT_DIR)/spares.txt
+SPARES_USED     ?=
+SPARES_BASE_ODB ?= $(FLOW_DIR)/final.odb
 
 .PHONY: spare-check
 
 # Spare-cell groups against the list that the placement stage wrote. Neither
 # file is a prerequisite, and the figures go to spares_figures.txt beside the
-# report.
+# report. For a metal-only change, SPARES_USED names the change's list of used
+# spares, SPARES_ODB its database and SPARES_BASE_ODB the database it changed.
 spare-check:
 	@test -f "$(SPARES_ODB)" || { echo "spare-check: $(SPARES_ODB) not found; run the flow or set SPARES_ODB"; exit 1; }
 	@test -f "$(SPARES_LIST)" || { echo "spare-check: $(SPARES_LIST) not found; run the flow or set SPARES_LIST"; exit 1; }
+	@test -z "$(SPARES_USED)" || test -f "$(SPARES_USED)" || { echo "spare-check: $(SPARES_USED) not found; run the change or clear SPARES_USED"; exit 1; }
+	@test -z "$(SPARES_USED)" || test -f "$(SPARES_BASE_ODB)" || { echo "spare-check: $(SPARES_BASE_ODB) not found; set SPARES_BASE_ODB"; exit 1; }
 	@mkdir -p $(dir $(SPARES_REPORT))
 	SPARES_LIST=$(SPARES_LIST) SPARES_REPORT=$(SPARES_REPORT) SPARES_FIGURES=$(basename $(SPARES_REPORT))_figures.txt \
+	  $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED) SPARES_BASE_ODB=$(SPARES_BASE_ODB)) \
 	  $(OPENROAD) -db $(SPARES_ODB) $(PME_ROOT)/scripts/check_spares.tcl
 
 CLOCKED_ODB ?= $(FLOW_DIR)/final.odb
