@@ -15,7 +15,7 @@ include tests/unit/unit.mk
 .PHONY: ci test cases early placed-reset-sim signoff signoff-run
 
 # Continuous integration
-ci: cases unit test place early check placed-reset-sim
+ci: cases unit eco-unit test place early check placed-reset-sim
 
 # Reference model and vectors
 cases:

@@ -112,7 +112,7 @@ ECO_LAYOUT = LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_DIR=$(ECO_DIR)/checks 
 ECO_GATE   = GATE_NETLIST=$(ECO_RESULTS)/6_final.v GATE_DIR=$(ECO_DIR)/gate
 ECO_SIGNOFF := signoff/singaraja_pme_eco.toml
 
-.PHONY: eco-design eco-views eco-views-compare eco-signoff-run eco-checks eco-signoff eco-release
+.PHONY: eco-design eco-views eco-views-compare eco-signoff-run eco-checks eco-signoff eco-signoff-post eco-release
 .PHONY: eco-spare-check eco-scan-sim eco-reset-sim eco-trial eco-views-lef-check
 
 eco-spare-check:
@@ -154,13 +154,31 @@ eco-checks:
 # Change, views, sign-off and every project check of release 1.4. The views
 # come first, because sign-off holds the committed ones equal to them.
 eco-signoff: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) -k --no-print-directory eco-rerouted eco-views eco-views-compare eco-signoff-run eco-checks eco-unit eco-test-runs eco-locked-bench
+	$(MAKE) --no-print-directory eco-signoff-post
 
-# Release 1.3 as before, then release 1.4 from its database
+eco-signoff-post:
+	$(MAKE) -k --no-print-directory eco-rerouted eco-views eco-views-compare eco-signoff-run eco-checks \
+	  eco-unit eco-test-runs eco-locked-bench
+
+# Release 1.3 as before and release 1.4 from its database. Once both
+# databases are built, the two sign-offs run side by side, each logged in
+# build/eco, since neither reads what the other writes.
 eco-release:
+	@mkdir -p $(ECO_DIR)
+	@echo "eco-release: start $$(date -u +%T)"
 	@status=0; \
-	$(MAKE) --no-print-directory signoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory $(FLOW_DIR)/final.gds || status=1; \
+	echo "eco-release: release 1.3 database $$(date -u +%T)"; \
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds || status=1; \
+	echo "eco-release: release 1.4 database $$(date -u +%T)"; \
+	$(MAKE) --no-print-directory signoff > $(ECO_DIR)/release_1_3.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco-signoff-post > $(ECO_DIR)/release_1_4.log 2>&1 & change=$$!; \
+	wait $$change || status=1; \
+	echo "eco-release: release 1.4 sign-off and checks $$(date -u +%T)"; \
+	wait $$base || status=1; \
+	echo "eco-release: release 1.3 sign-off and checks $$(date -u +%T)"; \
+	cat $(ECO_DIR)/release_1_3.log $(ECO_DIR)/release_1_4.log; \
+	echo "eco-release: status $$status"; \
 	exit $$status
 
 -include eco/bench.mk

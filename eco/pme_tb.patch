@@ -321,7 +321,14 @@
    // Run control
    // ==========================================================================
  
-@@ -2032,6 +2233,7 @@
+@@ -2026,12 +2227,13 @@
+     case (test_name)
+       "workload":     watchdog_limit = 100000;
+       "backpressure": watchdog_limit = 200000;
+-      "axi":          watchdog_limit = 120000;
++      "axi":          watchdog_limit = 240000;
+       "table":        watchdog_limit = 160000;
+       "cases":        watchdog_limit = 150000;
        "reset_core":   watchdog_limit = 200000;
        "reset_axi":    watchdog_limit = 80000;
        "reset_both":   watchdog_limit = 400000;
@@ -329,7 +336,21 @@
        default:        fatal({"unknown test ", test_name});
      endcase
      $display("test %s seed %0d, clk period %0d ps", test_name, seed, high_ps + low_ps);
-@@ -2046,6 +2248,7 @@
+@@ -2040,12 +2242,20 @@
+     case (test_name)
+       "workload":     run_workload();
+       "backpressure": run_backpressure();
+-      "axi":          run_axi();
++      // Sign-off allows twelve runs, so the axi run also takes the test of
++      // the core-reset interrupt, after resets that restore the registers.
++      "axi":          begin
++                        run_axi();
++                        core_reset(0, -1);
++                        axi_reset(0);
++                        run_core_reset_irq();
++                      end
+       "table":        run_table();
+       "cases":        run_cases();
        "reset_core":   run_reset_core(seed);
        "reset_axi":    run_reset_axi(seed);
        "reset_both":   run_reset_both(seed);
