@@ -82,7 +82,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 ECO_DIR := $(abspath $(BUILD))/eco
 
-.PHONY: eco-rerouted eco-cells
+.PHONY: eco-rerouted eco-cells eco-slack-compare
 
 # Cells against release 1.3, standing in for the figures of sign-off's frozen
 # check, which count the renamed spare flop as one cell removed and one added
@@ -94,6 +94,12 @@ eco-rerouted:
 	@mkdir -p $(ECO_DIR)/checks
 	python3 $(PME_ROOT)/eco/rerouted.py --before $(RESULTS)/6_final.def --after $(ECO_RESULTS)/6_final.def \
 	  --changed $(FLOW_DIR)/logs/asap7/singaraja_pme/$(ECO_VARIANT)/6_eco.log --report $(ECO_DIR)/checks/rerouted.txt
+
+# Endpoint slack of the two sign-off runs, where it moved by over 0.5 ps
+eco-slack-compare:
+	@mkdir -p $(ECO_DIR)/checks
+	python3 $(PME_ROOT)/eco/slack_compare.py --before $(abspath $(BUILD))/signoff/singaraja_pme/timing \
+	  --after $(abspath $(BUILD))/signoff/singaraja_pme-eco/timing --report $(ECO_DIR)/checks/slack_compare.txt
 
 # ----------------------------------------------------------------------------
 # Views, sign-off and the project's checks on the changed block
