@@ -188,3 +188,49 @@ the 340 x 85 um outline, the west-edge pin count and the port budgets (537 ps
 left on the grid ports, 819 ps on the control port). The static IR drop was
 not computed by the review, because the plan gave no strap pitch. It is
 measured by sign-off.
+
+3 Review of release 1.3
+=======================
+
+Release 1.3 (runs r14 and r15) was reviewed against release 1.2 before the
+metal-only change of release 1.4. Each finding was worked through on the
+databases of both releases, and run r16 records the result. No change to the
+release 1.3 base was made for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 18
+     - Setup in ``func`` at SS fell from +25.3 ps (r13) to +10.9 ps (r14),
+       while the r14 record named only the register-file read path into
+       ``u_drain``. The worst path moved. The r14 route left 253 ps of slew on
+       one net of that path, the first ECO stage buffered it and judged the
+       path on unrouted new nets at +82 ps, above its 60 ps margin, and
+       resized nothing. The reroute left the path at +6.9 ps.
+     - Low
+     - None in release 1.3, which meets its targets. The repair's view of
+       unrouted nets is a weakness of the first ECO stage, listed as open.
+     - Run r16, section 9, on the sign-off parasitics of r13 and r14
+   * - 19
+     - Spare flops are told apart by name, so a flop taken from the spares
+       could stay outside scan and the layout checks.
+     - Medium
+     - A used spare flop takes the register's synthesized name, and the
+       spare check knows it from the change's list (specification 10.7).
+     - Run r16: ``axi_clk`` chain 136 flops in ``make scan-sim``,
+       6,870 clocked registers, and the faults ``eco_unlisted_spare_input``
+       and ``eco_used_spare_retied``
+   * - 20
+     - The worst spare reach was 29.21 um of 30, with one ``unload`` group,
+       so a change could find no spare within reach.
+     - Low
+     - None. The spares of release 1.4 lay 1.3 to 27.9 um from their nets.
+       A used group is no longer complete, and the reach after a change is
+       reported, not failed (specification 10.7).
+     - Run r16, sections 2 and 7, ``runs/r16/spares_used.txt``

@@ -167,3 +167,13 @@ does not give. From r06 on, timing, DRC and area are the sign-off run's.
      - 0
      - 7,434 cells with 57 spare, 6,320 SRAM
      - 13.07%
+   * - r16 release 1.4 build, metal-only change of r15's database
+     - 32c2496 change, f32755d sign-off
+     - GDS, views, SIGNOFF OPEN (30 checks, two ``tool:`` goals); 27 nets rerouted
+     - +10.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,434 cells with 57 spare, 11 of them used, 6,320 SRAM
+     - 13.07%
