@@ -10,6 +10,26 @@ and placed four times on the chip.
 
 ![Routed block, 341.28 x 85.32 um, M1 to M7](doc/layout.png)
 
+Release 1.4 is release 1.3 with one change of function made in metal only:
+CORE_RESET_IRQ_EN, bit 1 of IRQ_ENABLE, lets a core reset raise `done_irq`
+(interface 3.2, specification 10.8). The change lives in `eco/`. Patches to
+the RTL and the benches are applied to a copy under `build/`, and
+`eco/eco.tcl` maps the new register and its logic onto 11 spare cells of the
+final database of release 1.3, with every cell and base layer where it was,
+as a flow variant of its own (`build/flow/results/asap7/singaraja_pme/eco`).
+Run r16 (`runs/r16_release_1_4_build.rst`) records it. Its sign-off,
+`signoff/singaraja_pme_eco.toml`, is OPEN with 30 checks passed: only the
+goals on cells added and removed stay pending, because the frozen check
+counts the renamed spare flop by name (`tool:` rows in `signoff/pending`),
+and `make eco-cells` finds no cell added, removed, resized or moved.
+Release 1.4 is commit f32755d. Its release run r17
+(`runs/r17_release_1_4.rst`), `make eco-release NUM_CORES=10 RELEASE=1` from
+a clean clone, signed off release 1.3 again with SIGNOFF PASS `--release`
+and every stage database equal to run r15's, and made release 1.4's
+databases equal to run r16's. Release 1.4's sign-off with `--release` ends
+in SIGNOFF FAIL on the same two open goals, with the other 31 checks
+passed, so the command ends with a failure status.
+
 Release 1.3 is commit cfccc0f, built from a clean clone in run r15
 (`runs/r15_release_1_3.rst`). `make signoff NUM_CORES=10 RELEASE=1`
 (`signoff run --release`) ended in SIGNOFF PASS with 31 checks, with the
@@ -55,7 +75,7 @@ each run in `runs/runs.rst`).
 | Timing models against the block | 5 ps | 1.30 ps | r14, r15 |
 | `clk` pin in the models | at most 5 fF, at most 25 ps rising at SS | 2.94 fF (SS), 3.39 fF (FF), 21.1 ps | r14, r15 |
 | Scan flops without a clock | none in either mode | 0 of 6,869 (release 1.2: 2,049 in `shift`) | r14, r15 |
-| Spare cells | at most 1% of the cell area, every cell within 30 um of a group | 469 in 31 groups, 56.88 um2 (0.77%), worst 29.21 um | r14, r15 |
+| Spare cells | at most 1% of the cell area, every cell within 30 um of a group | 469 in 31 groups, 56.88 um2 (0.77%), worst 29.21 um; release 1.4: 11 used, 30 groups complete, worst 42.44 um | r14, r15, r16 |
 
 ## Closed and open
 
@@ -91,12 +111,27 @@ each port net (r14). The `clk` pin carries 2.94 fF in the SS models, every
 scan flop has a clock in both modes, and 31 spare-cell groups reach every
 cell within 30 um (r14).
 
+Release 1.4 (run r16) closes the review of release 1.3: the setup drop from
+r13 to r14 is traced to the first ECO stage, a spare flop taken into use
+carries its register's name and is a function flop to every script, and the
+spares of the change lay within 27.9 um of their nets. Every project check
+passed on the changed database, the spare check reading the change's list of
+used spares, and the top-level trial on the views of release 1.4 agreed
+within 1.30 ps.
+
 Open:
 
-- The worst cell lies 29.21 um from its spare group, inside the 30 um limit
-  by 0.8 um, and only one `unload` group sits over the grid-out pins.
-- Spare flops are recognised by their `spare_` names in the scan scripts,
-  the constraints and the checks.
+- Release 1.4's sign-off is OPEN, not PASS: the goals `cells_added` and
+  `cells_removed` read 1 each for the renamed spare flop (`tool:`).
+- Release 1.4's models differ from release 1.3's at every port, by up to
+  1.67 ps on the control port at SS, and not only at `done_irq`, because the
+  control port's reference flop moved with the new clock sink (r16).
+- After the change, 812 cells lie beyond 30 um of a complete spare group, the
+  worst 42.44 um, in the south-west corner whose group it used. Before it,
+  the worst cell lay 29.21 um from its group, and only one `unload` group
+  sits over the grid-out pins.
+- The used logic spares keep their `spare_` names, so the hold-buffer,
+  layout and floorplan checks still count them as spares.
 - The clock slew of a routed leaf can exceed the tree's estimate by a factor
   of two; the local ECO repairs pins over 55 ps at SS after routing (r14).
 - Workload power is 79.11 mW, because the nine SRAMs take 53.95 mW and did
@@ -139,7 +174,8 @@ Open:
 | `flow/` | OpenROAD-flow-scripts settings, Tcl hooks, ECO and hand-off views |
 | `scripts/` | floorplan, scan and layout rules on a flow database |
 | `signoff/` | sign-off configuration, limits and pending items |
-| `views/` | hand-off views written by `make views`: LEF, pin order, Liberty models and SDC |
+| `views/` | hand-off views written by `make views`: LEF, pin order, Liberty models and SDC; release 1.4's in `views/eco/` |
+| `eco/` | release 1.4: RTL and bench patches, the metal-only change, its comparisons with release 1.3 and its benches |
 | `runs/` | run table, records, sign-off figures and layout pictures |
 
 ## Tools
@@ -156,7 +192,9 @@ The test command, which continuous integration runs, is
     make ci
 
 It checks the model's vectors, runs the unit benches (`make unit`,
-Verilator: the lane, the control port, the engine control and the load) and
+Verilator: the lane, the control port, the engine control and the load),
+the control port's unit bench of release 1.4 on its patched RTL (`make
+eco-unit`) and
 the check that every lane count other than 2 stops elaboration, runs
 `signoff run --only lock,design,bench,coverage,mutants` (coverage is held to
 90% of lines and branches), builds the design through detailed placement,
@@ -187,3 +225,20 @@ clock tree stage and from global routing to sign-off. Each stage keeps its datab
 views` writes the views into `build/views/` and checks the LEF against the
 database (`make views-lef-check`). The netlist and SPEF stay there, and the
 GDS is `build/flow/final.gds`. Build results go to `build/`.
+
+    make eco-release NUM_CORES=10 RELEASE=1
+
+builds and signs off release 1.3 exactly as `make signoff` does and then
+release 1.4 from its final database: the patched RTL is synthesized with the
+release's own script (`make eco-synth`), `make eco-apply` and `make
+eco-finish` make the change and its GDS, and `make eco-signoff-post` writes
+release 1.4's views into `build/eco/views`, runs `signoff run
+signoff/singaraja_pme_eco.toml` and every project check on the changed
+database (`make eco-checks`), with the comparisons against release 1.3
+(`make eco-cells`, `make eco-rerouted`, `make eco-views-compare`) and the
+benches of the change (`make eco-unit`, `make eco-test-runs`, `make
+eco-locked-bench`). Once both databases are built, the two sign-offs run side
+by side, logged in `build/eco/release_1_3.log` and
+`build/eco/release_1_4.log`. `make eco-slack-compare` compares the two
+sign-offs' endpoint slack afterwards. Release 1.3 alone is still `make
+signoff`.
