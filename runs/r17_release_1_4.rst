@@ -35,12 +35,13 @@ signed off. Its project checks passed: eco-cells, eco-rerouted (27 nets),
 check-layout, port-check, spare-check with the change's list,
 hold-buffers, clocked-registers (6,870), scan-sim (``axi_clk`` chain 136
 flops), reset-sim and abstract-trial (490 and 492 port checks within 5 ps),
-and the control port's unit bench of release 1.4. Of the five runs of
-``+test=core_reset_irq``, runs 1 and 2 had failed on release 1.3 as
-expected when this record was written at 01:40, and runs 3 to 5 and the
-locked bench on release 1.4 were still building. Their outcome in this run
-is therefore not recorded, and those of run r16 stand for them. The run was
-not waited for, so its total time is not recorded either.
+and the control port's unit bench of release 1.4. The five runs of ``+test=core_reset_irq`` came out as expected: it failed
+on release 1.3's RTL and final netlist, at the read-back of bit 1, and passed
+on the patched RTL, its synthesized netlist and the ECO's final netlist. The
+locked bench on release 1.4 was still building when this record was written
+at 01:45, so its outcome in this run is not recorded, and run r16's stands
+for it. The run was not waited for, so its total time is not recorded
+either.
 
 2 Repetition
 ============
@@ -92,4 +93,4 @@ The table gives the parts of the command, timed from its own messages.
      - 44 min (to 01:23:44)
    * - Release 1.4 views, sign-off and checks, then the benches
      - 00:39:53
-     - over 60 min, not finished at 01:40
+     - 65 min to the five runs (01:44), locked bench not finished at 01:45

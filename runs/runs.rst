@@ -179,7 +179,7 @@ does not give. From r06 on, timing, DRC and area are the sign-off run's.
      - 13.07%
    * - r17 release run of release 1.4 and again of release 1.3
      - f32755d
-     - 1.3: SIGNOFF PASS with ``--release`` (31 checks), databases as r15; 1.4: databases as r16, SIGNOFF FAIL with ``--release`` on two ``tool:`` goals (31 checks passed); benches not finished when recorded
+     - 1.3: SIGNOFF PASS with ``--release`` (31 checks), databases as r15; 1.4: databases as r16, SIGNOFF FAIL with ``--release`` on two ``tool:`` goals (31 checks passed); five runs as expected, locked bench not finished when recorded
      - +10.9
      - 0
      - +8.8 (FF)
