@@ -153,7 +153,9 @@ the beat moves.
 
 Grid-in accepts exactly 1,024 beats per grid in the order of the specification
 (section 3). ``grid_in_ready`` is high only in the states EMPTY and LOADING,
-with the core out of reset. After the 1,024th beat, ``grid_in_ready`` stays low
+with the core out of reset. It also falls for one cycle when the last beat of
+a grid does not follow the beat before it at once, so a source waits for it.
+After the 1,024th beat, ``grid_in_ready`` stays low
 until the unload of that grid has ended. With no back-pressure a grid loads in
 1,024 consecutive cycles.
 
@@ -170,19 +172,22 @@ cycles.
 ------------
 
 The control port is an AXI4-Lite slave with 12-bit addresses and 32-bit data,
-without PROT signals. It captures write address and write data independently,
+without PROT signals. Its reset departs from the AXI rule that BVALID and
+RVALID are low during reset: a response may still complete on the first three
+``axi_clk`` edges after ``s_axi_aresetn`` falls (specification 9.2). It captures write address and write data independently,
 performs one access at a time, and answers with OKAY (0) or SLVERR (2). When a
 write and a read are both captured, the write is performed first, so a read of
 the register that a write just changed returns the new value. Every access gets
 exactly one response. Address bits 1:0 are ignored, so every access reaches a
-whole 32-bit register.
+whole 32-bit register. The time from capture to response is free.
 
 3.2 Registers
 -------------
 
 The registers are listed below. Offsets not listed, and reads of the table
 window, answer SLVERR with read data 0 and change nothing. Writes to read-only
-registers answer SLVERR.
+registers answer SLVERR. A write to STATUS answers OKAY, whether or not it
+clears a bit.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +262,8 @@ STATUS. A table write needs all four strobes.
 
 A write to TABLE_LO keeps its data in a staging register. A write to TABLE_HI
 of word w writes the whole word, the staged low half with the new high half,
-to the SRAM. Software writes the low half first.
+to the SRAM. Software writes the low half first. The staging register has no
+reset, so both resets keep it and it is undefined after power-up.
 
 3.3 Collisions and errors
 -------------------------
@@ -327,12 +333,14 @@ specification (section 9.2).
      - reset values, TABLE_UPDATE set
      - unchanged
    * - IRQ_ENABLE, ``done_irq``, CORE_RESET_SEEN
-     - unchanged; CORE_RESET_SEEN is set, which raises ``done_irq`` if
-       CORE_RESET_IRQ_EN is set (release 1.4; release 1.3: no interrupt)
+     - IRQ_ENABLE unchanged. CORE_RESET_SEEN is set. ``done_irq`` follows its
+       formula (section 3.3), so the DONE term falls, and CORE_RESET_SEEN
+       raises it if CORE_RESET_IRQ_EN is set (release 1.4)
      - cleared
    * - AXI access in progress
-     - answered SLVERR if performed while the core is in reset
-     - dropped, no response
+     - answered SLVERR if performed from the third ``clk`` edge after the pin
+       falls to the fourth after it rises
+     - dropped, no response; a write may still take effect
    * - Grid beat presented in the reset
      - not accepted from the fourth ``clk`` edge after the pin falls; a beat
        taken on the first three edges is discarded
@@ -341,6 +349,6 @@ specification (section 9.2).
      - kept
      - kept
 
-An access presented in the first cycle after a reset ends waits for the port to
-open, which takes at most five cycles of that domain, and then completes
-normally.
+An access presented in the first cycle after a reset ends completes normally
+once it has waited for the port to open, which takes at most five cycles of the
+port's own clock.

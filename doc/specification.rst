@@ -496,7 +496,8 @@ pending and begins once when the bit clears. DONE is set, and the state returns
 to EMPTY, in the cycle after the last grid-out beat is accepted. The state
 becomes FULL when the last beat of a load has been written to its banks, two or
 three cycles after its handshake, so a convolution never reads ahead of the
-load.
+load. STATE turns to UNLOAD at most eight cycles before the first
+``grid_out_valid``.
 
 7 Memories
 ==========

@@ -51,7 +51,7 @@ each run in `runs/runs.rst`).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Function, bit-exact against the model | 7 cases, 12 bench runs | 12 of 12 pass on RTL, synthesized and final netlists | r01, r14, r15 |
-| Convolution cycles, two lanes | at most 30,000 | 27,372 | r01, r14, r15 |
+| Convolution cycles, two lanes | at most 30,000 | 27,372 from the last grid-in beat to the first grid-out valid (CYCLES 27,359) | r01, r14, r15 |
 | Grid load and unload | 1,024 beats each | 1,024 cycles each | r01 |
 | Line and branch coverage | 90% | 100%, 100% | r14, r15 |
 | Mutants caught (all, control) | 85%, 70% | 97%, 95% | r14, r15 |
