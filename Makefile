@@ -14,8 +14,13 @@ include tests/unit/unit.mk
 
 .PHONY: ci test cases early placed-reset-sim signoff signoff-run
 
-# Continuous integration
-ci: cases unit eco-unit test place early check placed-reset-sim
+# Continuous integration. The testbench runs of release 1.3 and of the
+# delivered release 1.5 go side by side, on half the cores each.
+ci: cases unit eco-unit eco-1.5-unit ci-test place early check placed-reset-sim
+
+.PHONY: ci-test
+ci-test:
+	$(MAKE) -j 2 --no-print-directory test eco-1.5-test NUM_CORES=$$(( ($(NUM_CORES) + 1) / 2 ))
 
 # Reference model and vectors
 cases:
@@ -50,3 +55,4 @@ signoff-run:
 	signoff run $(SIGNOFF) -j $(NUM_CORES) $(if $(filter 1,$(RECORD)),--record) \
 	  $(if $(filter 1,$(RELEASE)),--release)
 include eco/eco.mk
+include eco/release_1_5/release.mk

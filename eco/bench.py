@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# bench.py  Builds and runs of the top-level bench for release 1.4
+# bench.py  Builds and runs of the top-level bench for metal-only releases
 # ============================================================================
 
 import argparse
@@ -21,8 +21,6 @@ VERILATOR = [
     "--top-module", "pme_tb",
 ]
 COMMON_PLUSARGS = ["+verilator+seed+1", "+period_ns=0.941"]
-NEW_TEST = "+test=core_reset_irq"
-NEW_PREFIX = "BENCH FAIL core_reset_irq:"
 
 
 def parse_pairs(items):
@@ -117,10 +115,12 @@ def label_of(plusargs):
 
 
 # ----------------------------------------------------------------------------
-# runs: +test=core_reset_irq against the expected outcome
+# runs: the release's own test against the expected outcome
 # ----------------------------------------------------------------------------
 
 def mode_runs(args):
+    test = args.test
+    new_test, new_prefix = f"+test={test}", f"BENCH FAIL {test}:"
     os.makedirs(os.path.join(args.out, "runs"), exist_ok=True)
     benches = dict(parse_pairs(args.bench))
     selected = set(args.only.split()) if args.only else None
@@ -128,7 +128,7 @@ def mode_runs(args):
     for spec in args.run:
         number, title, design_name, files, expected = spec.split("|")
         files = [f for f in files.split(",") if f]
-        result_file = os.path.join(args.out, "runs", f"core_reset_irq_{number}.result")
+        result_file = os.path.join(args.out, "runs", f"{test}_{number}.result")
         if selected is not None and number not in selected:
             if os.path.exists(result_file):
                 with open(result_file) as handle:
@@ -138,7 +138,7 @@ def mode_runs(args):
                                    "expected": expected, "outcome": "not run", "seconds": 0,
                                    "message": "", "this_time": False}
             continue
-        log = os.path.join(args.out, "runs", f"core_reset_irq_{number}.log")
+        log = os.path.join(args.out, "runs", f"{test}_{number}.log")
         exe, reason = build(args, "eco", benches["eco"][0], design_name, files)
         if exe is None:
             outcome, message, seconds = "ERROR", reason, 0.0
@@ -146,14 +146,14 @@ def mode_runs(args):
                 outcome = "MISSING"
                 message = f"no netlist at {reason.split(' ', 1)[1]}; make it first (make eco-finish)"
         else:
-            status, seconds = run(args, exe, NEW_TEST, log)
+            status, seconds = run(args, exe, new_test, log)
             outcome, message, fails, _ = classify(status, log)
             if outcome == "FAIL":
-                new = [line for line in fails if line.startswith(NEW_PREFIX)]
+                new = [line for line in fails if line.startswith(new_prefix)]
                 if new:
                     message = new[0]
                 else:
-                    outcome, message = "ERROR", "the bench failed, but not on a core_reset_irq check: " + message
+                    outcome, message = "ERROR", f"the bench failed, but not on a {test} check: " + message
         result = {"number": number, "title": title, "design": describe(files), "expected": expected,
                   "outcome": outcome, "seconds": round(seconds, 1), "message": message,
                   "log": log, "time": time.strftime("%Y-%m-%d %H:%M:%S")}
@@ -162,9 +162,9 @@ def mode_runs(args):
         results[number] = result | {"this_time": True}
         print(f"run {number} ({title}): {outcome}, expected {expected}, {seconds:.1f} s: {message}", flush=True)
 
-    lines = ["Runs of +test=core_reset_irq with the release 1.4 bench (eco/pme_tb.patch)",
+    lines = [f"Runs of {new_test} with the release {args.release} bench",
              f"written {time.strftime('%Y-%m-%d %H:%M:%S')}; a run counts as FAIL only when the bench reports a",
-             "core_reset_irq check; a build error, time-out or other failure is ERROR", ""]
+             f"{test} check; a build error, time-out or other failure is ERROR", ""]
     header = f"{'run':<4}{'design':<34}{'expected':<10}{'outcome':<9}{'as expected':<13}{'seconds':>8}  message"
     lines += [header, "-" * len(header)]
     good = True
@@ -191,9 +191,9 @@ def mode_runs(args):
         handle.write(text)
     print(text, end="")
     if not good:
-        print(f"bench.py: a run of core_reset_irq did not end as expected, see {args.table}")
+        print(f"bench.py: a run of {test} did not end as expected, see {args.table}")
         return 1
-    print(f"bench.py: every run of core_reset_irq made this time ended as expected ({args.table})")
+    print(f"bench.py: every run of {test} made this time ended as expected ({args.table})")
     return 0
 
 
@@ -343,9 +343,9 @@ def mode_suite(args):
     os.makedirs(folder, exist_ok=True)
     designs = parse_pairs(args.design)
     bench_file = dict(parse_pairs(args.bench))["eco"][0]
-    plusarg_list = plusargs_of(args.root) + [NEW_TEST]
+    plusarg_list = plusargs_of(args.root) + [f"+test={args.test}"]
     outcomes = run_matrix(args, "eco", bench_file, designs, plusarg_list, folder)
-    lines = [f"Release 1.4 bench (eco/pme_tb.patch), every plusarg of design.json and {NEW_TEST}",
+    lines = [f"Release {args.release} bench, every plusarg of design.json and +test={args.test}",
              f"written {time.strftime('%Y-%m-%d %H:%M:%S')}", ""]
     lines += matrix_table(designs, plusarg_list, outcomes)
     bad = [(name, p) for (name, p), r in outcomes.items() if r["outcome"] != "PASS"]
@@ -374,6 +374,8 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--test", default="core_reset_irq", help="the release's own test")
+    parser.add_argument("--release", default="1.4")
     args = parser.parse_args()
     return {"runs": mode_runs, "locked": mode_locked, "suite": mode_suite}[args.mode](args)
 
