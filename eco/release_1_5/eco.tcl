@@ -37,20 +37,28 @@ proc driver_of {net} {
 # ----------------------------------------------------------------------------
 
 # The next state of each response valid is OA21(A1 go, A2 held, B) with B
-# the inverse of the AXI reset. B moves to the open net of the port, the AND
-# of that inverse and of the synchronizer's output, so a held response falls
+# the inverse of axi_rst. B moves to the open net of the port, the AND2 of
+# that inverse and of the synchronizer's output, so a held response falls
 # once the port closes. A go already requires the open port, so the change
-# needs no cell.
-set open_net _17694_
+# needs no cell. The layout flow renamed the buffered inverse, so it is
+# traced from the reset register rather than named.
+set reset_register {axi_rst$_DFF_P_}
+set open_net       _17694_
 set connections {
-  {_91431_ B _39715_ _17694_ s_axi_bvalid$_SDFFE_PP0P_}
-  {_91427_ B _39715_ _17694_ s_axi_rvalid$_SDFFE_PP0P_}
+  {_91431_ B s_axi_bvalid$_SDFFE_PP0P_}
+  {_91427_ B s_axi_rvalid$_SDFFE_PP0P_}
 }
 
-# The open net must come from the AND2 that also enables write_go
-set open_driver [[driver_of [find_net $open_net]] getInst]
-if {![string match "AND2*" [[$open_driver getMaster] getName]]} {
-  error "ECO: $open_net is driven by [[$open_driver getMaster] getName], not an AND2"
+# Net to net through buffers, back to the driving register's pin
+proc source_of {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [[driver_of $net] getInst]
+    if {![string match "BUF*" [[$driver getMaster] getName]]} {
+      return [driver_of $net]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "ECO: more than eight buffers behind [$net getName]"
 }
 
 # Each OA21 must feed the D pin of its valid register, through buffers at most
@@ -78,6 +86,13 @@ proc reaches_register {inst register} {
   return 0
 }
 
+set open [find_net $open_net]
+set open_driver [[driver_of $open] getInst]
+if {![string match "AND2*" [[$open_driver getMaster] getName]]} {
+  error "ECO: $open_net is driven by [[$open_driver getMaster] getName], not an AND2"
+}
+set open_inputs [lmap pin {A B} {[[$open_driver findITerm $pin] getNet] getName}]
+
 # ----------------------------------------------------------------------------
 # Guides for the incremental route
 # ----------------------------------------------------------------------------
@@ -93,7 +108,7 @@ global_route -start_incremental
 
 set changed [dict create]
 foreach connection $connections {
-  lassign $connection inst_name pin_name old_name new_name register
+  lassign $connection inst_name pin_name register
   set inst [find_inst $inst_name]
   if {![string match "OA21*" [[$inst getMaster] getName]]} {
     error "ECO: $inst_name is a [[$inst getMaster] getName], not an OA21"
@@ -102,19 +117,24 @@ foreach connection $connections {
     error "ECO: $inst_name does not drive the D pin of $register"
   }
 
+  # The pin must be on the inverse of axi_rst, which the open net's AND2 also takes
   set iterm [$inst findITerm $pin_name]
   set net [$iterm getNet]
-  set now [expr {$net eq "NULL" ? {} : [$net getName]}]
-  if {$now ne $old_name} {
-    error "ECO: $inst_name/$pin_name is on '$now', not on '$old_name' as in release 1.4"
+  set source [source_of $net]
+  if {[[$source getInst] getName] ne $reset_register || [[$source getMTerm] getName] ne "QN"} {
+    error "ECO: $inst_name/$pin_name is on [$net getName], which does not come from $reset_register/QN"
+  }
+  if {[$net getName] ni $open_inputs} {
+    error "ECO: $inst_name/$pin_name is on [$net getName], which $open_net's AND2 does not take"
   }
   if {[$net isDoNotTouch]} {
-    error "ECO: $old_name is dont_touch"
+    error "ECO: [$net getName] is dont_touch"
   }
+  puts "ECO: $inst_name/$pin_name from [$net getName] to $open_net"
   $iterm disconnect
-  $iterm connect [find_net $new_name]
-  dict set changed $old_name $net
-  dict set changed $new_name [find_net $new_name]
+  $iterm connect $open
+  dict set changed [$net getName] $net
+  dict set changed $open_net $open
 }
 
 # ----------------------------------------------------------------------------
