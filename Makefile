@@ -15,12 +15,12 @@ include tests/unit/unit.mk
 .PHONY: ci test cases early placed-reset-sim signoff signoff-run
 
 # Continuous integration. The testbench runs of release 1.3 and of the
-# delivered release 1.5 go side by side, on half the cores each.
+# delivered release go side by side, on half the cores each.
 ci: cases unit eco-unit eco-1.5-unit ci-test place early check placed-reset-sim
 
-.PHONY: ci-test
+.PHONY: ci-test release-test
 ci-test:
-	$(MAKE) -j 2 --no-print-directory test eco-1.5-test NUM_CORES=$$(( ($(NUM_CORES) + 1) / 2 ))
+	$(MAKE) -j 2 --no-print-directory test release-test NUM_CORES=$$(( ($(NUM_CORES) + 1) / 2 ))
 
 # Reference model and vectors
 cases:
@@ -31,6 +31,12 @@ cases:
 test:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out $(BUILD)/signoff/test
+
+# Testbench, coverage and mutants on the patched sources of the delivered
+# release, release 1.4
+release-test: eco-design
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out $(BUILD)/signoff/release-test
 
 # Constraints and taps on the placed database
 early: $(FLOW_DIR)/placed.odb

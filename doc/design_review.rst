@@ -234,3 +234,31 @@ release 1.3 base was made for them.
        A used group is no longer complete, and the reach after a change is
        reported, not failed (specification 10.7).
      - Run r16, sections 2 and 7, ``runs/r16/spares_used.txt``
+
+4 Fault found in release 1.4
+============================
+
+The fault below was found in release 1.4 after its release, by working a
+response held across an AXI reset through the RTL. Release 1.5 fixes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 21
+     - A read or write response is held with its ready low when
+       ``s_axi_aresetn`` falls, and the master raises the ready before the
+       fourth ``axi_clk`` edge. The transfer completes on the fourth edge,
+       and the valid stays high up to the fifth, against specification 9.2,
+       because ``bvalid_q`` and ``rvalid_q`` were cleared only by their ready
+       or by ``axi_rst``.
+     - Medium
+     - Both valids clear while the port is closed (specification 10.9).
+     - ``+test=response_close`` in the top-level bench, inside the axi run,
+       and four cases in the control port's unit bench; both fail on
+       release 1.4

@@ -340,7 +340,8 @@ specification (section 9.2).
    * - AXI access in progress
      - answered SLVERR if performed from the third ``clk`` edge after the pin
        falls to the fourth after it rises
-     - dropped, no response; a write may still take effect
+     - dropped, no response; a write may still take effect. A response not
+       yet taken is dropped when the port closes (release 1.5)
    * - Grid beat presented in the reset
      - not accepted from the fourth ``clk`` edge after the pin falls; a beat
        taken on the first three edges is discarded

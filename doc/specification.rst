@@ -867,6 +867,40 @@ is spent on it. The AND3 before ``done_irq`` takes (DONE_IRQ_EN or the reset
 term) and (DONE or the reset term), which is the new function once it is
 ANDed with the reset.
 
+10.9 Release 1.5
+----------------
+
+Release 1.5 closes the response channels of the control port with the port
+(section 9.2), by a metal-only change of release 1.4 that uses no spare. A
+response that is still held when the port closes is dropped, so that no
+transfer completes from the fourth ``axi_clk`` edge after ``s_axi_aresetn``
+falls. In release 1.4 BVALID and RVALID were cleared only by their ready or
+by the end of the reset pipeline, and a held response stayed up to the fifth
+edge.
+
+The next state of each valid is formed by an OA21 whose B input was the
+inverse of the AXI-domain reset. The change moves that pin, on both OA21s,
+to the net that is high while the port is open, which the same inverse and
+the synchronizer's output drive through an AND2. A new response needs an
+open port in any case, so only a held one is affected. The two connections
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - OA21
+     - B input before
+     - B input after
+   * - ``s_axi_bvalid$_SDFFE_PP0P_``
+     - ``_91431_``
+     - ``net8228``
+     - ``_17694_``
+   * - ``s_axi_rvalid$_SDFFE_PP0P_``
+     - ``_91427_``
+     - ``net8228``
+     - ``_17694_``
+
 11 Timing budgets
 =================
 

@@ -10,6 +10,21 @@ and placed four times on the chip.
 
 ![Routed block, 341.28 x 85.32 um, M1 to M7](doc/layout.png)
 
+Release 1.4 is the delivered release. Release 1.5 is prepared but not yet
+built: it is release 1.4 with the response channels of the control port
+closed with the port (specification 9.2 and 10.9), again in metal only, so
+that a read or write response still held when `s_axi_aresetn` closes the
+port is dropped and no transfer completes from the fourth `axi_clk` edge on.
+Its RTL and bench patches are in `eco/release_1_5/`, applied after release
+1.4's, and `eco/release_1_5/eco.tcl` moves one pin on each of the two OA21
+gates before the BVALID and RVALID registers to the port's open net, on
+release 1.4's final database, with no spare used and no cell added, moved,
+resized or removed. Its tests pass on its patched RTL and fail on release
+1.4's, and a dry run of the change on release 1.3's routed database found
+and moved both pins. Its layout, views and sign-off
+(`signoff/singaraja_pme_eco_1_5.toml`, `make eco-1.5-release`) have not
+been run, so `views/eco_1_5/` does not exist yet.
+
 Release 1.4 is release 1.3 with one change of function made in metal only:
 CORE_RESET_IRQ_EN, bit 1 of IRQ_ENABLE, lets a core reset raise `done_irq`
 (interface 3.2, specification 10.8). The change lives in `eco/`. Patches to
@@ -174,8 +189,8 @@ Open:
 | `flow/` | OpenROAD-flow-scripts settings, Tcl hooks, ECO and hand-off views |
 | `scripts/` | floorplan, scan and layout rules on a flow database |
 | `signoff/` | sign-off configuration, limits and pending items |
-| `views/` | hand-off views written by `make views`: LEF, pin order, Liberty models and SDC; release 1.4's in `views/eco/` |
-| `eco/` | release 1.4: RTL and bench patches, the metal-only change, its comparisons with release 1.3 and its benches |
+| `views/` | hand-off views written by `make views`: LEF, pin order, Liberty models and SDC; release 1.4's in `views/eco/`, release 1.5's in `views/eco_1_5/` |
+| `eco/` | release 1.4: RTL and bench patches, the metal-only change, its comparisons with release 1.3 and its benches; release 1.5 in `eco/release_1_5/` |
 | `runs/` | run table, records, sign-off figures and layout pictures |
 
 ## Tools
@@ -193,15 +208,24 @@ The test command, which continuous integration runs, is
 
 It checks the model's vectors, runs the unit benches (`make unit`,
 Verilator: the lane, the control port, the engine control and the load),
-the control port's unit bench of release 1.4 on its patched RTL (`make
-eco-unit`) and
-the check that every lane count other than 2 stops elaboration, runs
-`signoff run --only lock,design,bench,coverage,mutants` (coverage is held to
-90% of lines and branches), builds the design through detailed placement,
-runs `signoff run --early` on the placed database, holds it to the floorplan
-and scan rules (`scripts/check_floorplan.tcl`) and runs the four-state reset
-simulation on the placed netlist. From a clean checkout it takes about 20
-minutes on 8 threads.
+the control port's unit benches of releases 1.4 and 1.5 on their patched RTL
+(`make eco-unit`, `make eco-1.5-unit`) and the check that every lane count
+other than 2 stops elaboration. It then runs `signoff run --only
+lock,design,bench,coverage,mutants` (coverage is held to 90% of lines and
+branches) twice, side by side on half the threads each: on release 1.3's
+configuration `signoff/singaraja_pme.toml` (`make test`) and on that of the
+delivered release 1.4, `signoff/singaraja_pme_eco.toml`, after building its
+patched sources (`make release-test`). Last, it builds the design through
+detailed placement, runs `signoff run --early` on the placed database, holds
+it to the floorplan and scan rules (`scripts/check_floorplan.tcl`) and runs
+the four-state reset simulation on the placed netlist. The last CI
+run measured on 8 threads, before the delivered release's run was added,
+took 18 min (1,103 s). The added run took 560 s on 4 threads of a shared
+machine and runs beside `make test`, which now also gets 4 threads, so CI is
+likely to exceed its 20-minute aim by a few minutes. This has not been timed
+on 8 free threads. A local run of `.ci/run`, then with release 1.5's
+configuration in place of release 1.4's, passed in 50 min on 5 cores shared
+with a layout run.
 
     make signoff NUM_CORES=8
 
@@ -242,3 +266,18 @@ by side, logged in `build/eco/release_1_3.log` and
 `build/eco/release_1_4.log`. `make eco-slack-compare` compares the two
 sign-offs' endpoint slack afterwards. Release 1.3 alone is still `make
 signoff`.
+
+    make eco-1.5-release NUM_CORES=10 RELEASE=1
+
+builds releases 1.3 and 1.4 as above and then release 1.5 from release 1.4's
+final database (`make eco-1.5-apply eco-1.5-finish`, in the flow variant
+`eco_1_5`). Once the three databases are built, the three sign-offs and
+their checks run side by side, release 1.5's (`make eco-1.5-signoff-post`)
+with its views in `build/eco_1_5/views`, `signoff run
+signoff/singaraja_pme_eco_1_5.toml` on the synthesized patched RTL (`make
+eco-1.5-synth`), every project check on the changed database (`make
+eco-1.5-checks`), the comparisons with release 1.4 (`make eco-1.5-rerouted`,
+`make eco-1.5-views-compare`) and the benches (`make eco-1.5-unit`, `make
+eco-1.5-test-runs`, `make eco-1.5-locked-bench`), logged in
+`build/eco_1_5/release_1_5.log`. `make eco-1.5-slack-compare` compares the
+endpoint slack of the sign-offs of releases 1.4 and 1.5 afterwards.
