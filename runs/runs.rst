@@ -187,3 +187,13 @@ does not give. From r06 on, timing, DRC and area are the sign-off run's.
      - 0
      - 7,434 cells with 57 spare, 11 of them used, 6,320 SRAM
      - 13.07%
+   * - r18 rebuild of releases 1.3 and 1.4 on a new machine, release 1.5 tests
+     - 27da2b7 build, ede715b release 1.5 scripts
+     - 1.3: databases as r15 but ``grt.odb``; 1.4: databases as r16, frozen goals still 1 and 1 with signoff 1.6d; 1.5: tests and a dry run of the change, no layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

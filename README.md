@@ -134,8 +134,16 @@ passed on the changed database, the spare check reading the change's list of
 used spares, and the top-level trial on the views of release 1.4 agreed
 within 1.30 ps.
 
+Run r18 (`runs/r18_release_1_5_preparation.rst`) rebuilt release 1.3 on a
+new machine with every stage database equal to run r15's but that of global
+route, and holds the tests of release 1.5 and a dry run of its change.
+
 Open:
 
+- Release 1.5 (the held-response fix of specification 10.9, design review
+  finding 21) has no layout, views or sign-off yet. Until then the delivered
+  release 1.4 lets a held response complete on the fourth `axi_clk` edge
+  after `s_axi_aresetn` falls.
 - Release 1.4's sign-off is OPEN, not PASS: the goals `cells_added` and
   `cells_removed` read 1 each for the renamed spare flop (`tool:`).
 - Release 1.4's models differ from release 1.3's at every port, by up to
