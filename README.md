@@ -228,8 +228,8 @@ detailed placement, runs `signoff run --early` on the placed database, holds
 it to the floorplan and scan rules (`scripts/check_floorplan.tcl`) and runs
 the four-state reset simulation on the placed netlist. The last CI
 run measured on 8 threads, before the delivered release's run was added,
-took 18 min (1,103 s). The added run took 560 s on 4 threads of a shared
-machine and runs beside `make test`, which now also gets 4 threads, so CI is
+took 18 min (1,103 s). The added run took 469 s on 4 threads of a shared
+machine, from a clean clone, and runs beside `make test`, which now also gets 4 threads, so CI is
 likely to exceed its 20-minute aim by a few minutes. This has not been timed
 on 8 free threads. A local run of `.ci/run`, then with release 1.5's
 configuration in place of release 1.4's, passed in 50 min on 5 cores shared
