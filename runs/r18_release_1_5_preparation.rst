@@ -151,6 +151,12 @@ rather than naming it, and requires the AND2 that drives the open net
    ECO: _91427_/B from net8228 to _17694_
    changed net8228 _17694_
 
+The run of the change started on release 1.4's database
+(``make eco-1.5-finish NUM_CORES=10``) found the same nets and logged
+``ECO: 0 spares used, 2 nets changed, wires of 2 taken off``. Its detailed
+route had 8 violations after the first pass when this record was written,
+and the run ended with the session.
+
 With the register of ``_91427_`` given wrongly, and with the open net given
 as ``_17693_``, the script stopped with ``_91427_ does not drive the D pin
 of s_axi_bvalid$_SDFFE_PP0P_`` and ``_17693_ is driven by
