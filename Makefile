@@ -33,9 +33,9 @@ test:
 	  --out $(BUILD)/signoff/test
 
 # Testbench, coverage and mutants on the patched sources of the delivered
-# release, release 1.4
-release-test: eco-design
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+# release, release 1.5
+release-test: eco-1.5-design
+	signoff run $(ECO15_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out $(BUILD)/signoff/release-test
 
 # Constraints and taps on the placed database

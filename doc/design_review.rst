@@ -261,4 +261,4 @@ response held across an AXI reset through the RTL. Release 1.5 fixes it.
      - Both valids clear while the port is closed (specification 10.9).
      - ``+test=response_close`` in the top-level bench, inside the axi run,
        and four cases in the control port's unit bench; both fail on
-       release 1.4
+       release 1.4. Run r19, ``runs/r19/response_close_runs.txt``

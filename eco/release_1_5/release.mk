@@ -80,6 +80,13 @@ eco-1.5-slack-compare:
 	python3 $(PME_ROOT)/eco/slack_compare.py --before $(abspath $(BUILD))/signoff/singaraja_pme-eco/timing \
 	  --after $(abspath $(BUILD))/signoff/singaraja_pme-eco_1_5/timing --report $(ECO15_DIR)/checks/slack_compare.txt
 
+# Picture of the two changed nets
+.PHONY: eco-1.5-images
+eco-1.5-images:
+	@test -f $(ECO15_RESULTS)/6_final.odb || { echo "eco-1.5-images: $(ECO15_RESULTS)/6_final.odb not found"; exit 1; }
+	PME_IMAGE_DIR=$(ECO15_DIR)/images PME_IMAGE_NETS="_17694_ net8228" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -gui -threads 1 -db $(ECO15_RESULTS)/6_final.odb $(PME_ROOT)/eco/release_1_5/images.tcl
+
 # ----------------------------------------------------------------------------
 # Views, sign-off and the project's checks on the changed block
 # ----------------------------------------------------------------------------

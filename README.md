@@ -10,20 +10,21 @@ and placed four times on the chip.
 
 ![Routed block, 341.28 x 85.32 um, M1 to M7](doc/layout.png)
 
-Release 1.4 is the delivered release. Release 1.5 is prepared but not yet
-built: it is release 1.4 with the response channels of the control port
-closed with the port (specification 9.2 and 10.9), again in metal only, so
-that a read or write response still held when `s_axi_aresetn` closes the
-port is dropped and no transfer completes from the fourth `axi_clk` edge on.
-Its RTL and bench patches are in `eco/release_1_5/`, applied after release
-1.4's, and `eco/release_1_5/eco.tcl` moves one pin on each of the two OA21
-gates before the BVALID and RVALID registers to the port's open net, on
-release 1.4's final database, with no spare used and no cell added, moved,
-resized or removed. Its tests pass on its patched RTL and fail on release
-1.4's, and a dry run of the change on release 1.3's routed database found
-and moved both pins. Its layout, views and sign-off
-(`signoff/singaraja_pme_eco_1_5.toml`, `make eco-1.5-release`) have not
-been run, so `views/eco_1_5/` does not exist yet.
+Release 1.5 is the delivered release. It is release 1.4 with the response
+channels of the control port closed with the port (specification 9.2 and
+10.9), again in metal only, so that a read or write response still held when
+`s_axi_aresetn` closes the port is dropped and no transfer completes from the
+fourth `axi_clk` edge on. Its RTL and bench patches are in
+`eco/release_1_5/`, applied after release 1.4's, and
+`eco/release_1_5/eco.tcl` moves one pin on each of the two OA21 gates before
+the BVALID and RVALID registers to the port's open net, on release 1.4's
+final database, with no spare used and no cell added, moved, resized or
+removed. Run r19 (`runs/r19_release_1_5_build.rst`) built it on the databases
+of run r18 and records its sign-off, `signoff/singaraja_pme_eco_1_5.toml`,
+with its views in `views/eco_1_5/`.
+`make eco-1.5-signoff-run RECORD=1` ended in SIGNOFF PASS with 31 checks
+passed and nothing pending, no cell added, removed, resized or moved, and 2
+nets routed again. Every project check passed on the changed database.
 
 Release 1.4 is release 1.3 with one change of function made in metal only:
 CORE_RESET_IRQ_EN, bit 1 of IRQ_ENABLE, lets a core reset raise `done_irq`
@@ -61,7 +62,10 @@ from their commits.
 
 The table compares the specification's targets with the latest measured
 figures. Each figure names its run (records in `runs/`, with the commit of
-each run in `runs/runs.rst`).
+each run in `runs/runs.rst`). The figures are those of release 1.3. The
+sign-off of release 1.5 (run r19) gives the same ones, but for hold at SS
+(+25.36 ps), the worst port net (0.70 fF, as in release 1.4) and the spare
+cells that release 1.4 used.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -136,14 +140,17 @@ within 1.30 ps.
 
 Run r18 (`runs/r18_release_1_5_preparation.rst`) rebuilt release 1.3 on a
 new machine with every stage database equal to run r15's but that of global
-route, and holds the tests of release 1.5 and a dry run of its change.
+route, and holds the tests of release 1.5 and a dry run of its change. Run
+r19 made release 1.5's change on that build. Two nets were routed again,
+every project check passed on the changed database, and the views differ
+from release 1.4's by at most 0.59 ps.
 
 Open:
 
-- Release 1.5 (the held-response fix of specification 10.9, design review
-  finding 21) has no layout, views or sign-off yet. Until then the delivered
-  release 1.4 lets a held response complete on the fourth `axi_clk` edge
-  after `s_axi_aresetn` falls.
+- Release 1.5 drops a held response only when `s_axi_aresetn` closes the
+  port. A response held across a core reset still completes, as interface
+  section 4 states. Its new bench cases cover OKAY responses to ID and
+  IRQ_ENABLE only.
 - Release 1.4's sign-off is OPEN, not PASS: the goals `cells_added` and
   `cells_removed` read 1 each for the renamed spare flop (`tool:`).
 - Release 1.4's models differ from release 1.3's at every port, by up to
@@ -222,18 +229,15 @@ other than 2 stops elaboration. It then runs `signoff run --only
 lock,design,bench,coverage,mutants` (coverage is held to 90% of lines and
 branches) twice, side by side on half the threads each: on release 1.3's
 configuration `signoff/singaraja_pme.toml` (`make test`) and on that of the
-delivered release 1.4, `signoff/singaraja_pme_eco.toml`, after building its
-patched sources (`make release-test`). Last, it builds the design through
+delivered release 1.5, `signoff/singaraja_pme_eco_1_5.toml`, after building
+its patched sources (`make release-test`). Last, it builds the design through
 detailed placement, runs `signoff run --early` on the placed database, holds
 it to the floorplan and scan rules (`scripts/check_floorplan.tcl`) and runs
-the four-state reset simulation on the placed netlist. The last CI
-run measured on 8 threads, before the delivered release's run was added,
-took 18 min (1,103 s). The added run took 469 s on 4 threads of a shared
-machine, from a clean clone, and runs beside `make test`, which now also gets 4 threads, so CI is
-likely to exceed its 20-minute aim by a few minutes. This has not been timed
-on 8 free threads. A local run of `.ci/run`, then with release 1.5's
-configuration in place of release 1.4's, passed in 50 min on 5 cores shared
-with a layout run.
+the four-state reset simulation on the placed netlist. CI took 38 min
+(2,264 s) with release 1.4's configuration in `make release-test`, so it
+exceeds its 20-minute aim. It has not run with release 1.5's configuration,
+whose testbench, coverage and mutants took 692 s on 4 threads of a shared
+machine (`make eco-1.5-test`, run r18), against 469 s for release 1.4's.
 
     make signoff NUM_CORES=8
 
@@ -288,4 +292,5 @@ eco-1.5-checks`), the comparisons with release 1.4 (`make eco-1.5-rerouted`,
 `make eco-1.5-views-compare`) and the benches (`make eco-1.5-unit`, `make
 eco-1.5-test-runs`, `make eco-1.5-locked-bench`), logged in
 `build/eco_1_5/release_1_5.log`. `make eco-1.5-slack-compare` compares the
-endpoint slack of the sign-offs of releases 1.4 and 1.5 afterwards.
+endpoint slack of the sign-offs of releases 1.4 and 1.5 afterwards, and
+`make eco-1.5-images` draws the two changed nets.
