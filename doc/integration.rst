@@ -64,7 +64,10 @@ The views that the chip takes are committed in ``views/``. Each is written by
 so, and sign-off holds every committed view equal to the one that the flow
 builds (``[[rebuilt]]`` in the sign-off configuration). The netlist, the
 parasitics and the GDS stay build products in ``build/views/`` and
-``build/flow/final.gds``. The committed views are listed below.
+``build/flow/final.gds``. The views of the metal-only releases are written
+in the same way from their changed databases, release 1.4's into
+``views/eco/`` and release 1.5's into ``views/eco_1_5/``. Their LEF and pin
+file equal release 1.3's. The committed views are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -2,9 +2,9 @@
 .. r19_release_1_5_build.rst  Release 1.5, metal-only change of release 1.4
 .. ===========================================================================
 
-==================================================
+====================================================
 r19 Release 1.5: held responses closed in metal only
-==================================================
+====================================================
 
 1 Run
 =====
@@ -25,8 +25,8 @@ with 31 checks passed and wrote the 14 figures of the row
 (``runs/r19/signoff_record.txt``). The faults passed 6 of 6, the rebuilt
 views 16 of 16, and nothing is pending. The goals on cells added, removed,
 resized and moved read 0, and ``nets_rerouted`` reads 2 against its bound
-of 4. The sign-off with ``--release`` on the committed row is given in
-section 8.
+of 4. The sign-off with ``--release`` on the committed row also ended in
+SIGNOFF PASS (section 8).
 
 2 Change and wiring
 ===================
@@ -214,8 +214,20 @@ The table gives the time of each part on the build of r18.
 ==================
 
 The sign-off with ``--release`` needs the views and the row of
-``runs/signoff.csv`` committed, so it runs on the commit that adds them.
-Its result is added to this record when it has ended.
+``runs/signoff.csv`` committed, so it ran on commit 49c7ef5, which adds
+them (``make eco-1.5-signoff-run NUM_CORES=8 RELEASE=1``,
+``runs/r19/signoff_release.txt``). It ended in SIGNOFF PASS with 32 checks
+passed, the record check comparing all 16 items with the committed row, and
+took 46 min beside a local run of ``.ci/run``. That run, from a clean
+clone of the same commit with an empty HOME and pinned to 6 cores, passed in
+2,764 s with release 1.5's configuration in ``make release-test``.
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 761 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS singaraja_pme-eco_1_5: 32 passed; not applicable: antenna, levels
 
 9 Not done and open
 ===================

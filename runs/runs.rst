@@ -198,8 +198,8 @@ does not give. From r06 on, timing, DRC and area are the sign-off run's.
      - 
      - 
    * - r19 release 1.5 build, metal-only change of r18's release 1.4 database
-     - 70482d6 change; views and sign-off record in the next commit
-     - GDS, views, SIGNOFF PASS with ``--record`` (31 checks, nothing pending); 2 nets rerouted, no cell changed
+     - 70482d6 change, 49c7ef5 views and sign-off
+     - GDS, views, SIGNOFF PASS with ``--release`` (32 checks, nothing pending); 2 nets rerouted, no cell changed
      - +10.9
      - 0
      - +8.8 (FF)

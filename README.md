@@ -10,21 +10,23 @@ and placed four times on the chip.
 
 ![Routed block, 341.28 x 85.32 um, M1 to M7](doc/layout.png)
 
-Release 1.5 is the delivered release. It is release 1.4 with the response
-channels of the control port closed with the port (specification 9.2 and
-10.9), again in metal only, so that a read or write response still held when
-`s_axi_aresetn` closes the port is dropped and no transfer completes from the
-fourth `axi_clk` edge on. Its RTL and bench patches are in
-`eco/release_1_5/`, applied after release 1.4's, and
+Release 1.5 is the delivered release, commit 49c7ef5. It is release 1.4
+with the response channels of the control port closed with the port
+(specification 9.2 and 10.9), again in metal only, so that a read or write
+response still held when `s_axi_aresetn` closes the port is dropped and no
+transfer completes from the fourth `axi_clk` edge on. Its RTL and bench
+patches are in `eco/release_1_5/`, applied after release 1.4's, and
 `eco/release_1_5/eco.tcl` moves one pin on each of the two OA21 gates before
 the BVALID and RVALID registers to the port's open net, on release 1.4's
-final database, with no spare used and no cell added, moved, resized or
-removed. Run r19 (`runs/r19_release_1_5_build.rst`) built it on the databases
-of run r18 and records its sign-off, `signoff/singaraja_pme_eco_1_5.toml`,
-with its views in `views/eco_1_5/`.
-`make eco-1.5-signoff-run RECORD=1` ended in SIGNOFF PASS with 31 checks
-passed and nothing pending, no cell added, removed, resized or moved, and 2
-nets routed again. Every project check passed on the changed database.
+final database, with no spare used. Run r19
+(`runs/r19_release_1_5_build.rst`) built it on the databases of run r18.
+Its sign-off, `signoff/singaraja_pme_eco_1_5.toml` with `--release` (`make
+eco-1.5-signoff-run RELEASE=1`), ended in SIGNOFF PASS with 32 checks
+passed and nothing pending, with no cell added, removed, resized or moved
+and 2 nets routed again, and every project check passed on the changed
+database. Its views are in `views/eco_1_5/`. Release 1.4's patches and
+change script remain part of the build, because release 1.5 is made on
+release 1.4's database and its patches apply after release 1.4's.
 
 Release 1.4 is release 1.3 with one change of function made in metal only:
 CORE_RESET_IRQ_EN, bit 1 of IRQ_ENABLE, lets a core reset raise `done_irq`
@@ -235,9 +237,10 @@ detailed placement, runs `signoff run --early` on the placed database, holds
 it to the floorplan and scan rules (`scripts/check_floorplan.tcl`) and runs
 the four-state reset simulation on the placed netlist. CI took 38 min
 (2,264 s) with release 1.4's configuration in `make release-test`, so it
-exceeds its 20-minute aim. It has not run with release 1.5's configuration,
-whose testbench, coverage and mutants took 692 s on 4 threads of a shared
-machine (`make eco-1.5-test`, run r18), against 469 s for release 1.4's.
+exceeds its 20-minute aim. With release 1.5's configuration, a local run
+of `.ci/run` on commit 49c7ef5, from a clean clone with an empty HOME,
+passed in 46 min (2,764 s), pinned to 6 cores beside a sign-off run (run
+r19). It has not been timed on 8 free threads.
 
     make signoff NUM_CORES=8
 
